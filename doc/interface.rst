@@ -197,6 +197,11 @@ inputs.
    * - ``mbist_done``, ``mbist_fail[5:0]``
      - out
      - Engine done, and the sticky fail of each of the pipe's six macros
+   * - ``event_probe``, ``event_miss``, ``event_stall``
+     - out
+     - One-cycle pulses, counted in the strip: a probe left on the texel port,
+       a miss left on the miss port, a cycle in which the data stage waited
+       for a fill
    * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, in, out
      - Test ports

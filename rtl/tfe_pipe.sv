@@ -39,6 +39,10 @@ module tfe_pipe
   output logic         mbist_done,
   output logic [5:0]   mbist_fail,
 
+  output logic         event_probe,
+  output logic         event_miss,
+  output logic         event_stall,
+
   input  logic         scan_en,
   input  logic         test_mode,
   input  logic [7:0]   scan_in,

@@ -1,0 +1,14 @@
+# Uklune-TFE
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+-include tools/sim.mk
+-include tools/synth.mk
+-include model/model.mk
+-include flow/flow.mk
+
+.PHONY: help
+help:
+	@echo "make bench | model | synth | place | ci | signoff"

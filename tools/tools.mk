@@ -1,0 +1,20 @@
+# Tool commands of the flow
+#
+# Every other make file names the tools only through these variables.
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Placement and routing, and its database viewer for pictures
+PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+VIEW := openroad -no_init -no_splash -exit
+
+# Simulation
+SIM := poppy sim
+SIM_VERILATE := poppy verilate
+
+# Equivalence
+EQUIV := eqcheck
