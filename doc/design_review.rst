@@ -1,0 +1,176 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. A second reading of the plan
+against the requirements added R2-1 to R2-4. Each row gives the failing case,
+its severity, what the design does about it and the test or run that covers it.
+The status of each test is in the README's results table and in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Probe A misses line X in set 5 and writes its tag in the compare
+       cycle, while probe B, one cycle behind, has already read the old tag of
+       set 5. B misses X a second time, or hits the old line of another
+       texture.
+     - Every lookup is compared with the buffered tag writes, youngest
+       first. The same index and line is a hit on the new line, the same index
+       with another line a miss.
+     - Pipeline model; bench run ``collisions`` (one cold line, two textures
+       on one set)
+   * - DR-2
+     - high
+     - A BC3 pair needs two entries of a bank and lands on entries that a BC1
+       tag still names, so a later BC1 probe decodes BC3 color data.
+     - One index holds one 16-byte line for every format, written across both
+       banks by one fill, with its own tag entry. A BC2 or BC3 block is one
+       line, and its pair takes two consecutive indices. Lines of different
+       formats never share an entry, because every fill rewrites the tag of
+       the index that it fills.
+     - Bench run ``collisions`` (BC1 and BC3 lines on colliding indices)
+   * - DR-3
+     - high
+     - The tag macro has one port. With a miss in most lookup cycles, lookups
+       and tag writes cap the rate near 0.8 to 0.89 probes a cycle.
+     - Tag writes wait in a two-entry buffer for a cycle without a read. A
+       lookup of the same line as the previous one does not read the macro.
+       The stage stalls only when the buffer is full.
+     - Bench run ``workload`` (``probes_per_1000_cycles``)
+   * - DR-4
+     - high
+     - The outer pipe's miss round trip through the relay outgrows a 32-entry
+       probe queue at long L2 latency, and a refusal reaches the outer pipe
+       three cycles late, so misses in flight are lost.
+     - The specification fixes the L2 latency covered at full rate at 16
+       cycles and the probe queue is sized to the outer pipe's round trip.
+       Misses are credited against an eight-entry queue for each pipe in the
+       strip, with credits returned through the relay.
+     - Protocol model with credits; bench runs ``workload`` (outer pipes at
+       16 cycles) and ``misses`` (full miss queue)
+   * - DR-5
+     - high
+     - Pipe 0 queues slot 7 twice. Freeing the slot at its first delivery lets
+       line Z reuse it, and the second delivery returns Z's data as X. A merge
+       in the cycle of a slot's last delivery fails the same way.
+     - Each slot counts the deliveries still owed and is freed at zero. A
+       merge and a last delivery in one cycle leave the count at one.
+     - Protocol model; bench run ``misses``
+   * - DR-6
+     - high
+     - ``rst_n`` falls with misses at L2. After release slot 0 is reused and
+       L2's late fill for the old id is delivered as the new line. Tags left
+       from before the reset, or random at power-up, hit lines whose data
+       never arrived.
+     - The L2 port is in the ``rst_n`` domain, and L2 returns no fill for a
+       miss sent before the reset (integration rule). Every tag is cleared
+       after ``rst_n`` while ``req_ready`` is low.
+     - Bench run ``reset_core``
+   * - DR-7
+     - high
+     - MBIST starts while fills are outstanding, so a fill is lost and its
+       slot returns March data as texels, and tags left holding a background
+       can hit. The macros also forbid any access in the cycle before and
+       after ``A_BIST_EN`` changes.
+     - MBIST starts only after new requests are refused and every pipe, miss
+       and slot has drained. The engines hold every enable low around each
+       ``A_BIST_EN`` edge and gate the BIST clock on before it rises and off
+       after it falls. The run ends with every word at zero, so every tag is
+       invalid.
+     - Bench run ``mbist_traffic``
+   * - DR-8
+     - medium
+     - A counter on ``reg_clk`` sees one event in three at full rate, and a
+       read that waits on the core hangs while ``rst_n`` is low.
+     - Counters count on ``clk``. The register block answers from a copy
+       refreshed through a synchronized handshake, also while ``rst_n`` is
+       low.
+     - Bench runs ``registers`` and ``reset_core``
+   * - DR-9
+     - medium
+     - The outer pipes' far-side inputs face the die edge, float in silicon
+       and read X in four-state simulation.
+     - A 15 um margin on the north and south edges holds their ties.
+     - Floorplan check in CI (every partition input driven)
+   * - DR-10
+     - high
+     - Four 702.83 um two-port macros in a row need 2,811 um in a strip of
+       about 2,600 um.
+     - The fill buffer's macros form a two-by-two block at the strip's west
+       end.
+     - Top floorplan run, macro legality in the floorplan check
+   * - DR-11
+     - high
+     - A single 30 um TopMetal2 trunk fed at one end drops about 5.3% at
+       1.25 times a lower bound of the power.
+     - Each tap feeds a group of straps of at most 30 um each, sized from the
+       first power estimate, tied on TopMetal1 in the strip and every channel.
+       The 2% limit at 1.25 times the sustained power is shared as 1.2% for
+       the top and 0.4% for a partition at the sustained power.
+     - Static drop check on the top's grid before placement; signoff ir
+   * - DR-12
+     - high
+     - A four-cycle probe left at cycle 19, one over the hit-latency limit of
+       18.
+     - The data read of the probe at the queue head moves into the compare
+       cycle, so a probe of n cycles leaves at 13 + n.
+     - Bench run ``latency`` (``hit_latency_cycles``)
+   * - DR-13
+     - medium
+     - A compare over all 256 live slots costs about 16,600 instances, 59% of
+       the top's own budget.
+     - The miss table compares only the 48 outstanding misses, each pointing
+       to its slot.
+     - Cell count of the top at the first synthesis
+   * - DR-14
+     - medium
+     - One buffer read a cycle can't keep up with one write a cycle when reads
+       are lost to idle cycles and repeated merged slots, so the buffer fills
+       and the fill port stops.
+     - A fill that is the next one owed goes from the L2 input register to
+       its bus, the buffer serves only early fills, and the two buses can
+       carry different fills in one cycle.
+     - Bench run ``workload`` asserts that ``l2_fill_ready`` never falls
+   * - R2-1
+     - high
+     - Line O is resident at index i. Lookups X (index i, miss), Y (index j,
+       miss) and O follow back to back. O reads tag O, the buffer holds X and
+       Y, the stage stalls, and X's tag drains into index i while O waits. O
+       still matches its registered tag and hits, and returns X's texels.
+     - A buffered write that drains to the index of a held lookup replaces
+       the tag that the lookup read, so O misses.
+     - Pipeline model, with a run that leaves the rule out and finds the
+       false hit; bench run ``collisions``
+   * - R2-2
+     - high
+     - With a mip chain packed byte by byte, a BC1 level one block wide
+       shares a line with the next level, so the design reads the wrong bank
+       and shows the wrong level.
+     - The specification fixes the layout: every block row starts on a line,
+       BC1 rows are padded to whole block pairs, and levels follow one another
+       from the base.
+     - Bench run ``formats`` (levels one block wide)
+   * - R2-3
+     - high
+     - MBIST is requested while a held texel port keeps 20 hits in the probe
+       queue. With no miss outstanding the engines would start at once and the
+       queued hits would return March data.
+     - The run starts only when every pipe reports that it holds no probe from
+       its request register to its texel output and that its miss and fill
+       queues are empty, in addition to the strip's own drain.
+     - Bench run ``mbist_traffic``
+   * - R2-4
+     - high
+     - The texel port carries no marker of a request's last probe, so the
+       filter can't group probes into pixels.
+     - Bit 287 of the texel word marks the last probe of a request. The
+       bilinear and level weights fit in bits 256 to 275.
+     - Every bench run separates requests by bit 287 alone

@@ -1,0 +1,330 @@
+Uklune-TFE plan
+===============
+
+Uklune-TFE is the texture fetch and decompression front end of an image
+generator. Four identical pipes turn texture requests into bilinear footprints
+on two mip levels, look the footprints up in their own caches of BC1, BC2 and
+BC3 blocks, decode the blocks and send eight RGBA8 texels with their weights
+for each probe. A strip between the pipes merges their misses, sends them to
+L2 and returns each fill to each pipe in that pipe's own miss order. The block
+is built on the IHP SG13G2 PDK at 150 MHz as one hardened pipe partition,
+``tfe_pipe``, placed four times around the strip, and the top level ``tfe``.
+
+What is seen at the ports and registers is specified in the interface guide
+(Uklune-TFE interface). This guide gives the structure, the floorplan, the
+clocking, the power grid and the budgets, and derives the main sizes.
+
+Pipe
+----
+
+A pipe is a fixed pipeline. Numbers are the cycles of a request accepted at
+edge ``a``, whose first beat is in the address generator's output register in
+the cycle after edge ``a + 7``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - 1
+     - Request register at the port
+   * - 2 to 6
+     - Probe generator: level of detail, anisotropy, probe count, level
+       offsets, step and probe positions
+   * - 7 to 8
+     - Address generator: footprints, lines, indices, beats and texel
+       selects
+   * - 9
+     - Tag read in both caches, macro output registered at the macro
+   * - 10
+     - Tag compare, bypass and stall decision, and the data read of the beat
+       at the head of the probe queue (this beat, when the queue is empty)
+   * - 11 to 13
+     - Gather of each texel's blocks, and decode in ``L`` lanes
+   * - 14
+     - Texel output register at the port
+
+A one-beat probe therefore reaches the texel port 14 edges after its request
+was accepted, and a probe of ``n`` cycles 13 + n, which keeps the four-cycle
+probe within the limit of 18 cycles. Nothing but a register follows a macro
+output: the macros' clock-to-output is 5.22 ns of the 6.667 ns period at the
+slow corner (the SRAM datasheets), which leaves 1.45 ns for the output wire,
+the register's setup and the uncertainty.
+
+The even and odd caches each hold one 256 x 32 tag macro and two 256 x 64
+bank macros. One index holds one 16-byte line: a BC1 block pair, or one BC2 or
+BC3 block. The plan first gave a BC2 or BC3 pair one tag per pair with two
+fills. That needs two tag reads for every lookup of such a block on the single
+tag port, and buys nothing, because a block's texels lie in its own line. So
+every index has its own tag and every miss is one line and one fill.
+
+Decode lanes
+~~~~~~~~~~~~
+
+``L`` decode lanes, each a color and an alpha decoder for one texel, decode a
+probe's eight texels in ``8 / L`` cycles. ``L`` is the sizing parameter,
+``LANES`` in the RTL's package, accepted from 2 to 8. The first synthesis
+counts the cells at ``L = 8`` and ``L`` is then set within that range to come
+nearest 27,000 instances per partition (see `Sizes`_).
+
+Queues
+~~~~~~
+
+The probe queue must hold every beat that enters the compare stage while the
+oldest miss makes its round trip, or the tag stage stalls at full rate. For
+the outer pipe, counted register by register from the compare cycle of the
+missing beat to the cycle in which its data stage can use the fill:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Pipe's miss queue and miss port register
+     - 2
+   * - Inner pipe's relay register
+     - 1
+   * - Strip's miss queue input, arbiter and miss table
+     - 3
+   * - L2 miss register
+     - 1
+   * - L2, at the latency covered at full rate
+     - 16
+   * - L2 fill register and delivery stage
+     - 2
+   * - Fill bus register, inner pipe's input register, outer pipe's input
+       register
+     - 3
+   * - Fill queue to the data stage
+     - 1
+   * - Total
+     - 29
+
+At one beat a cycle, 29 beats enter the queue behind the miss, so the
+32-entry probe queue covers the outer pipe at an L2 latency of 16 cycles with
+three entries to spare. The specification states 16 cycles as the L2 latency
+that the design covers at full rate.
+
+The miss queue in the strip has eight entries for each pipe, and its credit
+loop for the outer pipe (miss port, relay, queue, credit, relay, counter) takes
+six cycles, so eight credits never stop a pipe that sends one miss a cycle.
+The fill queue in each pipe has eight entries for the same reason.
+
+Top
+---
+
+The strip holds the credited miss queues, the round-robin L2 arbiter, the
+48-entry miss table, the fill return buffer of four 256 x 32 two-port macros
+(256 slots of 128 bits), the delivery logic with the direct path from the L2
+input register, the north and south fill buses, the register block on
+``reg_clk``, the MBIST control with the buffer's engine, and the reset
+synchronizers. The miss table compares only outstanding misses, so its
+compare is 48 x 28 bits. The slots keep their counts of deliveries owed.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 6.667 ns
+     - Every pipe and the strip, in ``func`` and ``mbist``
+   * - ``reg_clk``
+     - 20 ns
+     - The register block only, asynchronous to ``clk``
+   * - both
+     - 40 ns
+     - Scan shift (``shift`` mode)
+
+``clk`` enters on the west edge within the strip's span. Its trunks run from
+the root through the west channel to each partition's ``clk`` pin on a
+non-default rule of twice the minimum width and spacing, and the partitions'
+own trees start at their pins. Insertion delay is limited to 5.1 ns and skew
+to 0.6 ns, measured flat across the four pipes, the strip and the macros'
+clock pins. The partitions' latency is taken from their own timing views when
+the top's tree is built.
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
+a two-stage synchronizer in the strip, followed by one register for each
+destination, so that the four pipes and the strip leave reset at the same
+edge. In test mode the synchronizers are bypassed.
+
+Every flip-flop is on a scan chain, and chains stay within one clock domain:
+eight in each pipe, eight in the strip with one of them on ``reg_clk``, so the
+top's scan ports carry 40 chains. Clock gates are the PDK's gate with a test
+enable (``sg13g2_slgcp_1``), driven by ``scan_en``. No chain ends on a
+synchronizer's first stage.
+
+MBIST runs March C- on every macro in parallel, with eleven engines: one for
+each pipe's six macros and one for the strip's four. The sequence and the
+backgrounds are in the interface guide (section MBIST). The fault models are
+those of the memory test references: stuck-at, transition, address decoder and
+coupling faults, which March tests cover (Research on Memory Built-In
+Self-Test Based on FPGA, sections 3 and 4.3; Discussion of FPGA Internal
+Resource Testing, section 6). State coupling and bridging between neighbouring
+bits of a word need every pair of adjacent bits to pass through 00, 01, 10 and
+11 (Research on Memory Built-In Self-Test Based on FPGA, section 4.4), which
+the solid and checkerboard backgrounds with their inverses give.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The macros of one pipe take 0.472 mm2 (four banks of 784.48 x 118.78 um and
+two tags of 416.64 x 118.78 um, from their LEF views). The plan's figure of
+about 32 um2 for each placed instance gives 0.86 mm2 of cells for 27,000
+instances, so a core of 2.15 mm2 at 62% utilization. The partition is placed
+as 2.5 mm by 0.86 mm, about 3:1 and long in the data direction.
+
+Each cache's macro row lies along one long edge, flush with the core edge:
+the tag macro at the west end, then its two banks toward the east. A row is
+1,985.6 um long. The western zone of about 450 um holds no macros and holds
+the request register, the probe generator and the interface to the strip and
+the far side. The north row is mirrored so that both rows' pins face the
+central band of about 620 um, which holds the tag, data and decode logic and
+carries every east-west signal that does not fit over the macros on Metal5.
+The decode lanes and the texel output register sit at the east end of the
+band, with the 290 texel pins on the east edge between the macro rows.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Pins
+   * - West
+     - ``req_*``, ``clk``, ``rst_n``, ``mbist_*``, ``event_*``, test pins
+   * - East
+     - ``tex_*``
+   * - Strip side, western zone
+     - ``fill_*``, ``miss_*``, ``relay_*``
+   * - Far side, western zone
+     - ``far_*``
+
+Top
+~~~
+
+The die holds four partition rows around the strip: pipe 0 north outer,
+pipe 1 north inner, the strip, pipe 2 south inner and pipe 3 south outer.
+Pipes 2 and 3 are mirrored about the strip, so every partition's strip side
+faces the strip. Channels between rows are at most 30 um, and a 15 um margin
+along the north and south edges holds the ties of the outer pipes' far-side
+inputs. The strip is as wide as the partitions and holds the fill buffer's
+macros as a two-by-two block at its west end (1,406 um by 274 um with their
+spacing), next to the L2 and fill-bus pins, with the miss table and arbiter
+beside it and the register block at the west edge. L2, register and test pins
+lie on the west edge within the strip's span, each pipe's request pins on the
+west edge at its row and its texel pins on the east edge at its row.
+
+The plan's strip of about 2.1 mm2 at 62% and four partitions of 2.5 mm by
+0.86 mm give a die of about 2.6 mm by 4.3 mm. The outline is redone from the
+first synthesis and joins the limits at RTL freeze.
+
+Power
+-----
+
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
+Metal5 straps across the macros' Metal4 supply pins, and TopMetal1 straps,
+which are the partitions' supply pins and lie under the top's strap groups.
+The top routes signals up to Metal5 and keeps TopMetal2 for power.
+
+Five VDD and five VSS taps on TopMetal2 are fixed by the pad ring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap x (share of die width)
+     - 0.1
+     - 0.3
+     - 0.5
+     - 0.7
+     - 0.9
+   * - North edge
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - South edge
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Each tap feeds a group of parallel TopMetal2 straps of at most 30 um each that
+runs the full die height. The VDD and VSS groups of a tap position lie side by
+side. Same-net groups are tied together on TopMetal1 in the strip and in every
+channel, and each group joins the partitions' TopMetal1 pins below it by
+TopVia2. The strip lies farthest from every tap and is fed only by these
+groups. The macros draw about 0.19 W at 150 MHz from their Liberty energies,
+so the sustained run is expected near 0.4 W, which needs about 150 um of
+TopMetal2 in each group. The width is set from the first power estimate and a
+static drop check runs on the floorplan's grid before placement.
+
+The drop limit is 2% per rail at 1.25 times the sustained run's power. Static
+drop scales with current, so at the sustained run's own power the limit is
+1.6%, shared as 1.2% for the top and 0.4% for a partition, because the two
+levels' drops add. Current density is held under 60% of the technology LEF's
+DC limit at 1.25 times that power.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Interface
+     - Budget, each direction
+   * - Request ports
+     - 2.7 ns of 6.667 ns
+   * - Texel ports
+     - 3.0 ns
+   * - L2 miss and fill ports
+     - 3.6 ns
+   * - Register port
+     - 9 ns of 20 ns
+   * - Every other port, and every port in ``shift`` mode
+     - 25% of its clock's period
+   * - Driver and load at every port
+     - ``sg13g2_buf_4`` and 20 fF
+
+Setup uncertainty is 0.2 ns and hold uncertainty 0.05 ns, with 5% on-chip
+variation early and late, setup at the slow corner (1.08 V, 125 C) and hold at
+the fast one. Every port is registered at the partition boundary, and every
+partition-to-strip connection runs from a register to a register.
+
+The partition's request and texel ports carry the top's budgets unchanged,
+because the top's ports connect straight to them through buffers in the west
+and east channels. The strip-side and far-side ports run from a register in
+one partition or the strip to a register in another across the top's wires.
+The period less the uncertainty is split so that the driving side keeps its
+clock-to-output and the wire, and the receiving side its setup: each side of
+such a connection gets the budgets that the constraints state for it, and the
+two add up to less than the period.
+
+Sizes
+-----
+
+The first synthesis redoes the sizes in this guide from measured cell counts
+and areas. Its record, with the choice of ``L``, is in ``runs/``.
+
+Verification
+------------
+
+The miss and fill protocol and the pipe's tag and data pipeline are checked in
+Murphi before the RTL (see the protocol model guide, Uklune-TFE protocol
+models). A reference model in the testbench follows the interface guide bit
+for bit and checks every texel, weight and register read. The testbench is
+self-checking and runs at the top level, where the partition is tested in
+place. Its runs and directed cases are listed in ``tests/cases``.
