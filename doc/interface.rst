@@ -459,8 +459,10 @@ Tag stage
 
 The even and odd tag stages run in step, one beat a cycle. Each reads its tag
 macro in the cycle after the address generator and compares in the next. A
-lookup of the same line as the previous lookup in that cache does not read the
-macro and takes the previous lookup's outcome as a hit.
+lookup of the same line at the same index as the previous lookup in that cache
+does not read the macro and is a hit. The index takes part because two
+textures that share memory with different sizes or formats can place one line
+at two indices.
 
 A lookup that misses sends its line address toward the miss port and writes
 its new tag through a two-entry write buffer. A buffered write goes into the
