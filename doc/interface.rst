@@ -499,11 +499,10 @@ The strip's arbiter takes one queue head a cycle, in round-robin order from the
 pipe after the last one served. The miss table holds up to 48 outstanding
 misses and compares the head's line address with each of them:
 
-* A match (a merge) appends the entry's slot to the pipe's order queue and adds
-  one to the slot's count of deliveries owed.
+* A match (a merge) appends the entry's slot to the pipe's order queue.
 * Otherwise the line takes a free slot of the 256-slot fill buffer and a table
-  entry, goes to L2 with the slot as ``l2_miss_id``, and its slot, owing one
-  delivery, is appended to the pipe's order queue.
+  entry, goes to L2 with the slot as ``l2_miss_id``, and its slot is appended
+  to the pipe's order queue.
 
 A head is refused (left in its queue) while its pipe's 32-entry order queue is
 full, while the table is full or no slot is free, or while the miss can't be
@@ -514,9 +513,11 @@ again.
 Every fill is written into its slot. Each pipe receives fills strictly in the
 order of its order queue. A fill that is the next one owed to a pipe when it
 arrives goes from the L2 input register straight to the fill bus; the buffer
-is read only for fills that arrived early. A slot is freed when its count
-reaches zero. A merge and the last delivery in one cycle leave the count at
-one.
+is read only for fills that arrived early. Every entry of an order queue is a
+delivery that its slot still owes, so a slot stays live while any order queue
+names it and is freed once the last entry that names it has been delivered. A
+pipe that queues one slot twice gets two deliveries, and a merge in the cycle
+of a slot's last delivery leaves it live with one delivery owed.
 
 The north fill bus serves pipes 0 and 1 and the south bus pipes 2 and 3. Each
 carries one fill a cycle with one valid bit for each of its two pipes, so a
@@ -641,7 +642,8 @@ and ``l2_fill_ready`` are low. Probes in flight are lost. The register port
 keeps answering, with the counters' last copy, and ``STATUS`` bit 1 is set. An
 MBIST run in progress is abandoned, with ``done`` low, and a request still
 pending starts after the release. After ``rst_n`` rises the core leaves reset
-two edges later and then clears every tag in 256 cycles, during which
+three edges later (two synchronizer stages and one distribution register) and
+then clears every tag in 256 cycles, during which
 ``reqP_ready`` stays low. A request offered from the first cycle after the
 release is accepted when ``reqP_ready`` rises.
 

@@ -1,0 +1,131 @@
+// Register block
+module tfe_regs
+  import tfe_pkg::*;
+(
+  input  logic              reg_clk,
+  input  logic              reg_rst_n,
+
+  input  logic              reg_req,
+  input  logic              reg_write,
+  input  logic [15:0]       reg_addr,
+  input  logic [31:0]       reg_wdata,
+  output logic              reg_ack,
+  output logic [31:0]       reg_rdata,
+
+  input  logic              core_in_reset,
+  input  logic              fill_error,
+  input  logic              mbist_taken,
+  input  logic              mbist_running,
+  input  logic              mbist_done,
+  input  logic [27:0]       mbist_fail,
+  output logic              mbist_request,
+
+  input  logic [11:0][31:0] counter_copy
+);
+
+  localparam logic [31:0] IDENTIFICATION = 32'h5446_4531;
+
+  localparam logic [15:0] ADDRESS_ID = 16'h0000;
+  localparam logic [15:0] ADDRESS_CONFIG = 16'h0004;
+  localparam logic [15:0] ADDRESS_STATUS = 16'h0008;
+  localparam logic [15:0] ADDRESS_MBIST_CTRL = 16'h0010;
+  localparam logic [15:0] ADDRESS_MBIST_FAIL = 16'h0014;
+
+  // Synchronize the core's status
+  logic in_reset_sync;
+  logic fill_error_sync;
+  logic taken_sync;
+  logic running_sync;
+  logic done_sync;
+
+  tfe_sync #(
+    .WIDTH (5)
+  ) u_status_sync (
+    .clk      (reg_clk),
+    .rst_n    (reg_rst_n),
+    .async_in ({core_in_reset, fill_error, mbist_taken, mbist_running, mbist_done}),
+    .sync_out ({in_reset_sync, fill_error_sync, taken_sync, running_sync, done_sync})
+  );
+
+  // Register the port
+  logic        request;
+  logic        write;
+  logic [15:0] address;
+  logic        write_run;
+  logic [30:0] unused_write_data;
+  assign unused_write_data = reg_wdata[31:1];
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= reg_req;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_req) begin
+      write <= reg_write;
+      address <= reg_addr;
+      write_run <= reg_wdata[0];
+    end
+  end
+
+  // Decode the read
+  logic [31:0] read_value;
+  logic [3:0]  counter_index;
+  logic        counter_address;
+  assign counter_index = 4'(3 * address[5:4]) + 4'(address[3:2]);
+  assign counter_address = (address[15:6] == 10'h004) && (address[3:2] != 2'd3)
+                        && (address[1:0] == 2'd0);
+
+  logic        mbist_pending;
+  assign mbist_pending = mbist_request || (taken_sync && !running_sync);
+
+  always_comb begin
+    read_value = '0;
+    case (address)
+      ADDRESS_ID: read_value = IDENTIFICATION;
+      ADDRESS_CONFIG: read_value = {16'd0, 8'd4, 8'(LANES)};
+      ADDRESS_STATUS: read_value = {30'd0, in_reset_sync, fill_error_sync};
+      ADDRESS_MBIST_CTRL: read_value = {29'd0, done_sync, running_sync, mbist_pending};
+      ADDRESS_MBIST_FAIL: read_value = done_sync ? {4'd0, mbist_fail} : 32'd0;
+      default: begin
+        if (counter_address) begin
+          read_value = counter_copy[counter_index];
+        end
+      end
+    endcase
+  end
+
+  // Acknowledge once for each request
+  logic start;
+  assign start = request && !reg_ack;
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else if (start) begin
+      reg_ack <= 1'b1;
+      reg_rdata <= write ? 32'd0 : read_value;
+    end else if (!request) begin
+      reg_ack <= 1'b0;
+    end
+  end
+
+  // Request an MBIST run, ignored while one is pending or running
+  logic mbist_write;
+  assign mbist_write = start && write && (address == ADDRESS_MBIST_CTRL) && write_run;
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      mbist_request <= 1'b0;
+    end else if (mbist_write && !mbist_request && !taken_sync) begin
+      mbist_request <= 1'b1;
+    end else if (taken_sync) begin
+      mbist_request <= 1'b0;
+    end
+  end
+
+endmodule
