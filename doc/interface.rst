@@ -469,9 +469,14 @@ its new tag through a two-entry write buffer. A buffered write goes into the
 macro in a cycle in which that cache does not read. A lookup is compared with
 the buffered writes, youngest first: the same index and line is a hit and the
 same index with another line a miss; only when no buffered write has its index
-does the macro's entry decide. While a lookup waits in the compare stage, a
-buffered write that drains to its index replaces the tag that it read, so a
-lookup held across a drain sees the new line.
+does the macro's entry decide. While a lookup waits after its macro read, in
+the read stage or the compare stage, a buffered write that drains to its index
+replaces the tag that it read, so a lookup held across a drain sees the new
+line. A write drains in every cycle in which its cache does not read the
+macro: stalled cycles, empty cycles and reused lookups alike.
+
+The stall of a cycle depends only on the state at the start of that cycle,
+and a full write buffer stalls the stage even for a lookup that would hit.
 
 The stage stalls when a write buffer holds two writes, when the probe queue
 cannot take the beat, or when the miss queue in the pipe has no room for two
@@ -506,7 +511,9 @@ misses and compares the head's line address with each of them:
 
 A head is refused (left in its queue) while its pipe's 32-entry order queue is
 full, while the table is full or no slot is free, or while the miss can't be
-handed to the L2 miss register. The table entry is released when the fill
+handed to the L2 miss register. The rule holds for every head, including one
+that would merge. A miss credit goes back to the pipe when the arbiter takes
+its head, merged or not. The table entry is released when the fill
 arrives, so a later miss of the same line takes a new slot and goes to L2
 again.
 
@@ -524,7 +531,9 @@ carries one fill a cycle with one valid bit for each of its two pipes, so a
 fill that both wait for is sent once. The two buses can carry different fills
 in one cycle, one of which may come from the buffer. Each pipe has an
 eight-entry fill queue and the strip holds a credit count for each; the pipe
-returns a credit each time its data stage takes a fill.
+returns a credit each time its data stage takes a fill. A fill stays in the
+L2 input register for one cycle, and in that cycle its table entry can still
+take a merge.
 
 The inner pipe registers the bus and forwards it on its far edge to the outer
 pipe. The outer pipe's misses and fill credits come back the same way, and its
