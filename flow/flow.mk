@@ -1,0 +1,132 @@
+# Layout flow through placement
+
+PIPE_NETLIST ?= build/synth/tfe_pipe/synth.v
+PIPE_SDC_FUNC ?= constraints/tfe_pipe_func.sdc
+PIPE_SDC_MBIST ?= constraints/tfe_pipe_mbist.sdc
+TOP_NETLIST ?= build/synth/tfe/synth.v
+TOP_SDC_FUNC ?= constraints/tfe_func.sdc
+TOP_SDC_MBIST ?= constraints/tfe_mbist.sdc
+LAYOUT_MODES := func mbist
+
+PIPE := build/tfe_pipe
+TOP := build/tfe
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+.PHONY: place place-pipe place-top abstract-pipe picture check-floorplan check-floorplan-test FORCE
+
+place: place-pipe place-top
+place-pipe: $(PIPE)/place/tfe_pipe.odb
+place-top: $(TOP)/place/tfe.odb
+abstract-pipe: $(PIPE)/abstract/tfe_pipe.lef $(PIPE)/abstract/tfe_pipe_typ.lib $(PIPE)/abstract/tfe_pipe_fast.lib
+picture: $(PIPE)/place/tfe_pipe.png $(TOP)/place/tfe.png
+
+# Rewrite a stamp of hashes only when the content changed
+# A stage depends on its stamp alone, so it reruns only when the content of an
+# input changes, whatever the files' dates. $(1): files, $(2): settings that
+# count as inputs too.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# Run one stage of the router's sessions, keeping its log
+# $(1): script, $(2): environment settings
+define run_stage
+	@echo "layout: $@"
+	@rm -f $@
+	@$(2) $(PNR) $(1) > $(basename $@).log 2>&1 || { tail -n 30 $(basename $@).log; exit 1; }
+	@grep -h '^floorplan:\|^timing:\|^scan: chain 0\|^grid:\|^Design area\|^views:' $(basename $@).log || true
+endef
+
+PIPE_TIMING := MODES='$(LAYOUT_MODES)' SDC_FUNC=$(PIPE_SDC_FUNC) SDC_MBIST=$(PIPE_SDC_MBIST)
+TOP_TIMING := MODES='$(LAYOUT_MODES)' SDC_FUNC=$(TOP_SDC_FUNC) SDC_MBIST=$(TOP_SDC_MBIST)
+
+# Partition floorplan, pins, scan swap and grid
+$(PIPE)/floorplan/stamp: FORCE
+	$(call write_stamp,$(PIPE_NETLIST) $(PIPE_SDC_FUNC) $(PIPE_SDC_MBIST) flow/tfe_pipe/setup.tcl flow/tfe_pipe/floorplan.tcl $(FLOW_LIB),$(LAYOUT_MODES))
+
+$(PIPE)/floorplan/tfe_pipe.odb $(PIPE)/floorplan/tfe_pipe.def &: $(PIPE)/floorplan/stamp
+	$(call run_stage,flow/tfe_pipe/floorplan.tcl,$(PIPE_TIMING) DESIGN_NETLIST=$(PIPE_NETLIST) STAGE_OUTPUT=$(PIPE)/floorplan/tfe_pipe)
+
+# Partition placement and timing repair
+$(PIPE)/place/stamp: $(PIPE)/floorplan/tfe_pipe.odb FORCE
+	$(call write_stamp,$(PIPE)/floorplan/tfe_pipe.odb $(PIPE_SDC_FUNC) $(PIPE_SDC_MBIST) flow/tfe_pipe/setup.tcl flow/tfe_pipe/place.tcl $(FLOW_LIB),$(LAYOUT_MODES))
+
+$(PIPE)/place/tfe_pipe.odb $(PIPE)/place/tfe_pipe.def &: $(PIPE)/place/stamp
+	$(call run_stage,flow/tfe_pipe/place.tcl,$(PIPE_TIMING) STAGE_INPUT=$(PIPE)/floorplan/tfe_pipe.odb STAGE_OUTPUT=$(PIPE)/place/tfe_pipe)
+
+# Partition views for the top, one corner a session
+# The views are written from the functional constraints without their driving
+# cells, which would otherwise be counted into every arc of the model.
+$(PIPE)/abstract/func_views.sdc: $(PIPE_SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(PIPE)/abstract/stamp: $(PIPE)/place/tfe_pipe.odb $(PIPE)/abstract/func_views.sdc FORCE
+	$(call write_stamp,$(PIPE)/place/tfe_pipe.odb $(PIPE)/abstract/func_views.sdc flow/tfe_pipe/setup.tcl $(FLOW_LIB),func)
+
+PIPE_VIEWS := MODES=func SDC_FUNC=$(PIPE)/abstract/func_views.sdc STAGE_INPUT=$(PIPE)/place/tfe_pipe.odb
+
+$(PIPE)/abstract/tfe_pipe.lef $(PIPE)/abstract/tfe_pipe_slow.lib &: $(PIPE)/abstract/stamp
+	$(call run_stage,<(printf 'source flow/tfe_pipe/setup.tcl\nsource flow/lib/abstract.tcl\nwrite_block_views $(PIPE)/abstract/tfe_pipe.lef $(PIPE)/abstract/tfe_pipe_slow.lib {Metal1 Metal2 Metal3 Metal4 Metal5}\n'),$(PIPE_VIEWS) CORNER=slow)
+
+$(PIPE)/abstract/tfe_pipe_%.lib: $(PIPE)/abstract/stamp $(PIPE)/abstract/tfe_pipe_slow.lib
+	$(call run_stage,<(printf 'source flow/tfe_pipe/setup.tcl\nsource flow/lib/abstract.tcl\nwrite_block_views {} $@ {}\n'),$(PIPE_VIEWS) CORNER=$*)
+
+# Top floorplan with the four partitions, grid and drop check
+$(TOP)/floorplan/stamp: $(PIPE)/abstract/tfe_pipe.lef $(PIPE)/abstract/tfe_pipe_slow.lib FORCE
+	$(call write_stamp,$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_SDC_MBIST) $(PIPE)/abstract/tfe_pipe.lef $(PIPE)/abstract/tfe_pipe_slow.lib flow/tfe/setup.tcl flow/tfe/floorplan.tcl $(FLOW_LIB),$(LAYOUT_MODES))
+
+TOP_VIEWS := PIPE_LEF=$(PIPE)/abstract/tfe_pipe.lef PIPE_LIB_DIR=$(PIPE)/abstract
+
+$(TOP)/floorplan/tfe.odb $(TOP)/floorplan/tfe.def &: $(TOP)/floorplan/stamp
+	$(call run_stage,flow/tfe/floorplan.tcl,$(TOP_TIMING) $(TOP_VIEWS) DESIGN_NETLIST=$(TOP_NETLIST) STAGE_OUTPUT=$(TOP)/floorplan/tfe)
+
+# Top placement of the strip's cells
+$(TOP)/place/stamp: $(TOP)/floorplan/tfe.odb FORCE
+	$(call write_stamp,$(TOP)/floorplan/tfe.odb $(TOP_SDC_FUNC) $(TOP_SDC_MBIST) $(PIPE)/abstract/tfe_pipe_slow.lib flow/tfe/setup.tcl flow/tfe/place.tcl $(FLOW_LIB),$(LAYOUT_MODES))
+
+$(TOP)/place/tfe.odb $(TOP)/place/tfe.def &: $(TOP)/place/stamp
+	$(call run_stage,flow/tfe/place.tcl,$(TOP_TIMING) $(TOP_VIEWS) STAGE_INPUT=$(TOP)/floorplan/tfe.odb STAGE_OUTPUT=$(TOP)/place/tfe)
+
+# Pictures, drawn from the DEF by the viewer
+PIPE_PICTURE_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
+  $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+TOP_PICTURE_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
+  $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PIPE)/abstract/tfe_pipe.lef
+
+$(PIPE)/%/tfe_pipe.png: $(PIPE)/%/tfe_pipe.def
+	QT_QPA_PLATFORM=offscreen $(VIEW) <(printf 'source flow/lib/picture.tcl\nsave_layout_picture {$(PIPE_PICTURE_LEFS)} $< $@ 2400\n') > $(@D)/picture.log 2>&1
+	@echo "picture: $@"
+
+$(TOP)/%/tfe.png: $(TOP)/%/tfe.def
+	QT_QPA_PLATFORM=offscreen $(VIEW) <(printf 'source flow/lib/picture.tcl\nsave_layout_picture {$(TOP_PICTURE_LEFS)} $< $@ 1600\n') > $(@D)/picture.log 2>&1
+	@echo "picture: $@"
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(PIPE)/place/tfe_pipe.def $(TOP)/place/tfe.def
+	$(PNR) <(printf 'set level tfe_pipe\nset def $(PIPE)/place/tfe_pipe.def\nsource scripts/check_floorplan.tcl\n')
+	$(PNR) <(printf 'set level tfe\nset def $(TOP)/place/tfe.def\nset pipe_lef $(PIPE)/abstract/tfe_pipe.lef\nsource scripts/check_floorplan.tcl\n')
+
+# See the check fail on a placed partition with planted faults
+# Each fault is planted by the check itself in the design that it reads, and
+# must fail the check that it names.
+FLOORPLAN_FAULTS := macro_off_grid:macros macro_overlap:macros macro_outside:macros \
+  macro_flipped:orientation pin_side:pins supply_open:supply input_undriven:inputs
+check-floorplan-test: $(PIPE)/place/tfe_pipe.def
+	@mkdir -p build/tests
+	@for case in $(FLOORPLAN_FAULTS); do \
+	  fault=$${case%%:*}; check=$${case##*:}; log=build/tests/check_floorplan_$$fault.log; \
+	  if $(PNR) <(printf 'set level tfe_pipe\nset def $<\nset plant %s\nsource scripts/check_floorplan.tcl\n' $$fault) > $$log 2>&1; then \
+	    echo "check-floorplan-test: $$fault passed the check"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL $$check:" $$log; then \
+	    echo "check-floorplan-test: $$fault did not fail $$check"; tail -n 5 $$log; exit 1; \
+	  fi; \
+	  echo "check-floorplan-test: $$fault fails $$check: $$(grep -m1 "^FAIL $$check:" $$log)"; \
+	done
+
+FORCE:
