@@ -1,0 +1,83 @@
+include = "signoff/tfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tfe/synth.v"
+def = "build/tfe/final/tfe.def"
+gds = "build/tfe/final/tfe.gds"
+
+# Fill buffer macros, and the pipes' tag and bank macros inside the hardened block
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The pipe, hardened and placed four times
+[[macro]]
+name = "tfe_pipe"
+lef = "build/tfe_pipe/abstract/tfe_pipe.lef"
+gds = "build/tfe_pipe/final/tfe_pipe.gds"
+lib = { slow = "build/tfe_pipe/abstract/tfe_pipe_slow.lib", typical = "build/tfe_pipe/abstract/tfe_pipe_typ.lib", fast = "build/tfe_pipe/abstract/tfe_pipe_fast.lib" }
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfe_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tfe_mbist.sdc"]
+
+# Ports that the specification leaves without function
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1*]", "reg_wdata[2*]", "reg_wdata[3*]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]"]
+reason = "the only writable register bit is MBIST_CTRL bit 0, so reg_wdata[31:1] is never read"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched during layout"
+
+# Resets
+# In test mode the pins drive every reset through the synchronizers' bypass,
+# as scan needs, so the test modes take that on the reason alone.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset pins act directly on the scan flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "mbist"]
+reason = "both resets are asserted asynchronously and released through a synchronizer of their own domain in the strip"
+
+# Crossings between clk and reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_strip.core_in_reset", "u_strip.u_deliver.fill_error", "u_strip.u_mbist.taken", "u_strip.u_mbist.running", "u_strip.u_mbist.done", "u_strip.u_counters.acknowledge", "u_strip.u_counters.request", "u_strip.u_regs.mbist_request"]
+reason = "single-bit levels, each held until the other side has seen it, into two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_strip.u_counters.snapshot"]
+to = ["u_strip.u_counters.copy"]
+reason = "the snapshot is loaded before acknowledge rises and held while it is high, and the copy loads only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_strip.u_mbist.fail"]
+to = ["u_strip.u_regs.reg_rdata"]
+reason = "the fail bits are held from before done rises until the next run starts, and a read returns them only while the synchronized done is high"
