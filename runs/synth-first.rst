@@ -132,3 +132,46 @@ level), which the chains will connect in layout.
 
 Not checked here: equivalence of the netlists with the RTL, timing after
 placement, and the register names against a layout.
+
+Choice of the lanes
+-------------------
+
+The partition was synthesized again with four and two lanes, from copies of
+the RTL with ``LANES`` changed in the package, to measure what the sizing
+parameter buys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Flip-flops
+     - Area of cells
+     - Cycles per probe, at least
+   * - 8
+     - 44,951
+     - 11,207
+     - 1.375 mm2 (synthesis figure, macros included)
+     - 1
+   * - 4
+     - 43,254
+     - 11,311
+     - 1.363 mm2
+     - 2
+   * - 2
+     - 38,367
+     - 11,215
+     - 1.313 mm2
+     - 4
+
+Two lanes come nearest 27,000 instances, but every probe then takes four
+cycles, so four pipes retire at most 1,000 probes in 1,000 cycles against the
+specification's 3,960 for the sustained workload. Two lanes save only 15% of
+the cells, not the two fifths that the requirements expected, because the
+lanes are a small share: most of the partition is the flip-flops of the probe,
+fill and texel queues, whose depths follow from the outer pipe's round trip
+and the full rate. ``LANES`` therefore stays at 8. The partition's cell area
+of 0.90 mm2 (without macros) is close to the plan's 0.86 mm2, because its
+cells are smaller on average than the plan's 32 um2 for each instance.
+
+The top's own 26,780 cells are within its planned 28,000.
