@@ -216,18 +216,45 @@ Top
 The die holds four partition rows around the strip: pipe 0 north outer,
 pipe 1 north inner, the strip, pipe 2 south inner and pipe 3 south outer.
 Pipes 2 and 3 are mirrored about the strip, so every partition's strip side
-faces the strip. Channels between rows are at most 30 um, and a 15 um margin
-along the north and south edges holds the ties of the outer pipes' far-side
-inputs. The strip is as wide as the partitions and holds the fill buffer's
-macros as a two-by-two block at its west end (1,406 um by 274 um with their
-spacing), next to the L2 and fill-bus pins, with the miss table and arbiter
-beside it and the register block at the west edge. L2, register and test pins
-lie on the west edge within the strip's span, each pipe's request pins on the
-west edge at its row and its texel pins on the east edge at its row.
+faces the strip. The floorplan reads every size of the partition from its
+LEF view and lays the rows out on the global router's gcells of 7.2 um: each
+partition's west edge and strip-side edge lies on a gcell boundary, and every
+partition lies on the top's tracks, so that its pins are on them. The west
+and east channels are 28.8 um, the channels between rows 26.9 to 29.8 um, and
+the margins along the north and south edges 14.7 and 19.7 um. Only the
+strip and the west and east channels beside the partitions hold rows.
 
-The plan's strip of about 2.1 mm2 at 62% and four partitions of 2.5 mm by
-0.86 mm give a die of about 2.6 mm by 4.3 mm. The outline is redone from the
-first synthesis and joins the limits at RTL freeze.
+The strip is as wide as the die and is sized so that its own cells and macros
+fill 62% of it once placed and repaired, with 10% of cell growth allowed for
+repair. The fill buffer's macros form a two-by-two block of 1,406 um by
+274 um near the strip's west end. The block starts east of both strap groups
+at a tenth of the die width, so that the strip's rows west of it run under a
+group of each net. The register block and the L2 interface lie west of it,
+by the L2 pins and the fill-bus pins.
+
+L2, register and test pins lie on the west edge within the strip's span.
+Every request and texel pin lies straight across the channel from the
+partition pin that it feeds or reads, on the same layer and track, and its
+port buffer is placed in that channel at the pin's height. The strip's cells
+are kept out of the west and east channels, which carry the outer pipes'
+clock, reset, test, MBIST and event nets.
+
+.. list-table:: Top floorplan (run 4 of the top's routability record)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Die
+     - 2,859.36 x 4,588.50 um
+   * - Strip
+     - 661.50 um tall
+   * - Utilization, strip and side channels
+     - 54.3% placed (strip alone 60.6%)
+   * - Worst setup slack before the clock tree
+     - -0.068 ns
+   * - Global route
+     - 158 gcell edges over capacity, none of the die above 100%
 
 Power
 -----
@@ -261,21 +288,47 @@ Five VDD and five VSS taps on TopMetal2 are fixed by the pad ring:
      - VDD
      - VSS
 
-Each tap feeds a group of parallel TopMetal2 straps of at most 30 um each that
-runs the full die height. The VDD and VSS groups of a tap position lie side by
-side. Same-net groups are tied together on TopMetal1 in the strip and in every
-channel, and each group joins the partitions' TopMetal1 pins below it by
-TopVia2. The strip lies farthest from every tap and is fed only by these
-groups. The macros draw about 0.19 W at 150 MHz from their Liberty energies,
-so the sustained run is expected near 0.4 W, which needs about 150 um of
-TopMetal2 in each group. The width is set from the first power estimate and a
-static drop check runs on the floorplan's grid before placement.
+Each tap feeds a group of eight TopMetal2 straps, 19 um wide on a 30 um
+pitch, that runs the full die height. A group holds 152 um of metal and fills
+63% of any stretch of it, within the layer's density limit of 70% in every
+200 um window. The VDD and VSS groups of a tap position lie side by side.
+Same-net groups are tied on TopMetal1 in every channel between rows, and each
+group joins the partitions' TopMetal1 pins below it by TopVia2. The strip's
+Metal1 rails join the groups above them by via stacks, and the west and east
+channels' rails have 8 um straps of their own.
 
 The drop limit is 2% per rail at 1.25 times the sustained run's power. Static
 drop scales with current, so at the sustained run's own power the limit is
 1.6%, shared as 1.2% for the top and 0.4% for a partition, because the two
 levels' drops add. Current density is held under 60% of the technology LEF's
 DC limit at 1.25 times that power.
+
+The drop checks use the sustained run's rate. Every signal pin toggles in a
+fifth of the core clock's cycles, every single-port macro reads in every
+cycle, and each fill buffer macro takes one write and one read in every
+cycle. These figures come from run 4 of the top's routability record and are
+estimates, because no clock tree is built yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Each partition, cells and six macros
+     - 115.1 mW
+   * - Fill buffer macros
+     - 26.6 mW
+   * - Strip cells and macros, placed
+     - 80.6 mW
+   * - Sustained run, placed
+     - 540.9 mW
+   * - Static drop before placement, VDD and VSS
+     - 2.40%, 2.88%
+   * - Static drop after placement, VDD and VSS
+     - 8.80%, 8.11%
+
+Both figures are over the top's share of 1.2%, so the grid is not finished.
 
 Timing budgets
 --------------

@@ -103,9 +103,11 @@ if {[info exists plant]} {
 }
 
 # Utilization against 62%
-# Repair buffers and the scan swap come on top of the floorplan's 62%, so the
-# placed design may stand up to six points above it; far below it, the core
-# was sized too large.
+# Repair buffers and the scan swap come on top of the partition floorplan's
+# 62%, so a placed partition may stand up to six points above it; far below
+# it, the core was sized too large. The top's strip is sized for 62% once
+# repaired, and its figure counts the strip's full-width rows and the west
+# and east channels beside the partitions, which hold the port buffers.
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -116,18 +118,42 @@ foreach inst $srams {
   set master [$inst getMaster]
   set sram_area [expr {$sram_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set pipe_area 0.0
-foreach inst $pipes {
-  set master [$inst getMaster]
-  set pipe_area [expr {$pipe_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+if {$level eq "tfe_pipe"} {
+  set region [expr {[um [$core dx]] * [um [$core dy]]}]
+  set band {56.0 68.0}
+} else {
+  set strip_low {}
+  set strip_high {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]} {
+      if {$strip_low eq "" || [$box yMin] < $strip_low} {
+        set strip_low [$box yMin]
+      }
+      if {$strip_high eq "" || [$box yMax] > $strip_high} {
+        set strip_high [$box yMax]
+      }
+    }
+  }
+  if {$strip_low eq ""} {
+    fail utilization "no full-width row found for the strip"
+    set strip_low 0
+    set strip_high 0
+  }
+  set region [expr {[um [$die dx]] * [um [expr {$strip_high - $strip_low}]]}]
+  foreach inst $pipes {
+    set box [$inst getBBox]
+    set region [expr {$region + ([um [$die dx]] - [um [$box dx]]) * [um [$box dy]]}]
+  }
+  set band {50.0 62.0}
 }
-set region [expr {[um [$core dx]] * [um [$core dy]] - $pipe_area}]
 set utilization [expr {100.0 * ($cell_area + $sram_area) / $region}]
 set detail [format "%.1f%% of %.0f um2 (cells %.0f, macros %.0f)" $utilization $region $cell_area $sram_area]
-if {$utilization >= 56.0 && $utilization <= 68.0} {
+lassign $band floor ceiling
+if {$utilization >= $floor && $utilization <= $ceiling} {
   pass utilization $detail
 } else {
-  fail utilization "$detail, outside 56% to 68%"
+  fail utilization "$detail, outside $floor% to $ceiling%"
 }
 
 # Macros inside the die, on the manufacturing grid, fixed and apart

@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib grid.tcl]
+source [file join [file dirname [info script]] .. lib top_layout.tcl]
+source [file join [file dirname [info script]] .. lib top_power.tcl]
 
 set block [ord::get_db_block]
 set site [find_site CoreSite]
@@ -31,59 +33,127 @@ set buffer_master [[lindex $buffer_macros 0] getMaster]
 set buffer_width [ord::dbu_to_microns [$buffer_master getWidth]]
 set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
 
-# Size the strip so that the top's own cells and macros fill 62% of the area
-# outside the partitions
-# The channel width must equal the partition floorplan's top_channel, which
-# put the partition's supply pins under these groups.
-set channel 30.0
-set edge_margin 15.0
+# Lay the rows out on the global router's gcells
+# The router's gcells are 15 Metal2 tracks on a side (7.2 um), counted from
+# the die's origin. Each partition's west edge and strip-side edge is put on a
+# gcell boundary, so that the gcells that hold its pins are not split by its
+# edge, and every partition sits on the top's tracks, so that its pins lie on
+# them.
+set tech [[ord::get_db] getTech]
+set pitch_x [ord::dbu_to_microns [[$tech findLayer Metal2] getPitch]]
+set pitch_y [ord::dbu_to_microns [[$tech findLayer Metal3] getPitch]]
+set gcell [expr {15 * $pitch_x}]
+set channel_limit 30.0
+set channel [expr {floor($channel_limit / $gcell) * $gcell}]
+set edge_margin [expr {2 * $gcell}]
+
+# Place an edge at the last gcell boundary that keeps the channel within its
+# limit, on the top's horizontal track grid
+proc next_edge {previous offset} {
+  upvar gcell gcell pitch_y pitch_y channel_limit channel_limit
+  set edge [snap_near [expr {floor(($previous + $channel_limit + $offset) / $gcell) * $gcell}] $pitch_y]
+  while {$edge - $offset - $previous > $channel_limit + 1e-6} {
+    set edge [expr {$edge - $pitch_y}]
+  }
+  return $edge
+}
+
+# Size the strip for 62% once placed and repaired
+# The first placement grew the strip's cells by 9.2% in repair, so the strip
+# is sized for 10% more cell area than the swapped netlist has. The west and
+# east channels beside the partitions hold only the port buffers and count
+# for nothing here.
 set utilization 0.62
-set own_area 0.0
+set repair_growth 0.10
+set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] ne "tfe_pipe"} {
-    set own_area [expr {$own_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master getName] eq "tfe_pipe"} {
+    continue
+  } elseif {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
-set own_area [expr {$own_area + [scan_swap_area_growth]}]
+set cell_area [expr {$cell_area + [scan_swap_area_growth]}]
+set placed_area [expr {$cell_area * (1.0 + $repair_growth) + $macro_area}]
 set die_width [expr {$pipe_width + 2 * $channel}]
-set fixed_height [expr {4 * $pipe_height + 4 * $channel + 2 * $edge_margin}]
-set outside_needed [expr {$own_area / $utilization}]
-set outside_fixed [expr {$die_width * $fixed_height - 4 * $pipe_width * $pipe_height}]
 
 # The strip holds the buffer's two macro rows with logic above and below
 # them, which sets its least height when the cells alone would ask for less.
 set least_strip [expr {2 * $buffer_height + 120.0}]
-set strip_height [expr {max(($outside_needed - $outside_fixed) / $die_width, $least_strip)}]
+set strip_height [expr {max($placed_area / ($utilization * $die_width), $least_strip)}]
 set strip_height [expr {ceil($strip_height / $row_height) * $row_height}]
-set die_height [expr {$fixed_height + $strip_height}]
-puts [format "floorplan: own cells and macros %.0f um2 with scan, strip %.2f um, die %.2f x %.2f um" \
-  $own_area $strip_height $die_width $die_height]
+
+# Stack the rows from the south edge
+# Pipes 2 and 3 are mirrored, so their strip side is their north edge. The
+# strip starts on a row, so that none of its rows is lost to the channel.
+set pipe3_top [snap_near [expr {ceil(($edge_margin + $pipe_height) / $gcell) * $gcell}] $pitch_y]
+set pipe2_top [next_edge $pipe3_top $pipe_height]
+set strip_bottom [expr {floor(($pipe2_top + $channel_limit) / $row_height) * $row_height}]
+
+# Grow the strip by whole rows until the channel north of it is wide enough
+# for the two TopMetal1 ties, which need 22 um and a clearance to the rails.
+set least_channel [expr {$channel_limit - 3.0}]
+while 1 {
+  set strip_top [expr {$strip_bottom + $strip_height}]
+  set pipe1_bottom [next_edge $strip_top 0.0]
+  if {$pipe1_bottom - $strip_top >= $least_channel} {
+    break
+  }
+  set strip_height [expr {$strip_height + $row_height}]
+}
+set pipe0_bottom [next_edge [expr {$pipe1_bottom + $pipe_height}] 0.0]
+set die_height [expr {ceil(($pipe0_bottom + $pipe_height + $edge_margin) / $pitch_y) * $pitch_y}]
+set row_bottom [dict create \
+  u_pipe3 [expr {$pipe3_top - $pipe_height}] \
+  u_pipe2 [expr {$pipe2_top - $pipe_height}] \
+  u_pipe1 $pipe1_bottom \
+  u_pipe0 $pipe0_bottom]
+puts [format "floorplan: own cells %.0f um2 with scan, macros %.0f um2, %.0f um2 expected once repaired" \
+  $cell_area $macro_area $placed_area]
+puts [format "floorplan: strip %.2f um at %.1f%% once repaired, die %.2f x %.2f um, gcell %.2f um" \
+  $strip_height [expr {100.0 * $placed_area / ($die_width * $strip_height)}] $die_width $die_height $gcell]
+foreach {name low high} [list \
+  margin 0.0 [dict get $row_bottom u_pipe3] \
+  pipe3-pipe2 $pipe3_top [dict get $row_bottom u_pipe2] \
+  pipe2-strip $pipe2_top $strip_bottom \
+  strip-pipe1 $strip_top $pipe1_bottom \
+  pipe1-pipe0 [expr {$pipe1_bottom + $pipe_height}] $pipe0_bottom \
+  margin [expr {$pipe0_bottom + $pipe_height}] $die_height] {
+  puts [format "floorplan: channel %s %.2f um" $name [expr {$high - $low}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site CoreSite
 make_kit_tracks
 set_routing_layers -signal $signal_layers
 
-# Stack the partitions as rows, pipes 2 and 3 mirrored about the strip
-set strip_bottom [expr {$edge_margin + 2 * $pipe_height + 2 * $channel}]
-set strip_top [expr {$strip_bottom + $strip_height}]
-set row_bottom [dict create \
-  u_pipe3 $edge_margin \
-  u_pipe2 [expr {$edge_margin + $pipe_height + $channel}] \
-  u_pipe1 [expr {$strip_top + $channel}] \
-  u_pipe0 [expr {$strip_top + 2 * $channel + $pipe_height}]]
 foreach name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
   set orientation [expr {$name in {u_pipe2 u_pipe3} ? "MX" : "R0"}]
   place_macro -macro_name $name -location [list $channel [dict get $row_bottom $name]] -orientation $orientation -exact
   [dict get $pipes $name] setPlacementStatus FIRM
 }
 
-# Place the buffer's macros as a two-by-two block at the strip's west end
-# The lower row faces its pins down and the upper row up, so both face the
-# logic between the block and the fill-bus pins on the strip's edges.
-set block_left [snap_down [expr {$channel + 150.0}] $site_width]
-set block_bottom [expr {($strip_bottom + $strip_top) / 2 - $buffer_height}]
+# Place the buffer's macros as a two-by-two block near the strip's west end
+# The block starts east of both strap groups at a tenth of the die width, so
+# that the strip's rows west of it run under a group of each net. The lower
+# row faces its pins down and the upper row up, so both face the logic
+# between the block and the fill-bus pins on the strip's edges.
+set keepout_x [expr {5 * $site_width}]
+set keepout_y [expr {2 * $row_height}]
+set block_left [expr {$channel + 150.0}]
+foreach strap [top_strap_groups $die_width] {
+  lassign $strap net centre width
+  if {$centre < 0.2 * $die_width} {
+    set block_left [expr {max($block_left, $centre + $width / 2 + $keepout_x)}]
+  }
+}
+set block_left [expr {ceil($block_left / $site_width) * $site_width}]
+set block_bottom [snap_near [expr {($strip_bottom + $strip_top) / 2 - $buffer_height}] $pitch_y]
 set index 0
 foreach inst $buffer_macros {
   set column [expr {$index % 2}]
@@ -94,8 +164,6 @@ foreach inst $buffer_macros {
   $inst setPlacementStatus FIRM
   incr index
 }
-set keepout_x [expr {5 * $site_width}]
-set keepout_y [expr {2 * $row_height}]
 cut_rows -halo_width_x $keepout_x -halo_width_y $keepout_y
 
 # Drop the rows of the channels between rows and of the edge margins
@@ -120,19 +188,32 @@ foreach row [$block getRows] {
   }
 }
 
-# Put L2, register and test pins west within the strip, requests west and
-# texels east at each pipe's row
+# Put each request and texel port straight across from its partition pin
+# The top's pin takes the partition pin's layer and track, so that each
+# connection is one straight wire through its port buffer in the channel.
+set across 0
+foreach pipe {0 1 2 3} {
+  set pipe_inst [dict get $pipes u_pipe$pipe]
+  foreach {pattern x} [list req${pipe}_* 0.0 tex${pipe}_* $die_width] {
+    foreach name [ports_matching $pattern] {
+      set iterm [partition_iterm [$block findBTerm $name] $pipe_inst]
+      if {$iterm eq "NULL"} {
+        error "floorplan: $name does not reach u_pipe$pipe"
+      }
+      lassign [iterm_shape $iterm] layer pin_x pin_y
+      place_pin -pin_name $name -layer [$layer getName] -location [list $x $pin_y] -force_to_die_boundary
+      incr across
+    }
+  }
+}
+puts "floorplan: $across request and texel pins straight across from their partition pins"
+
+# Put L2, register and test pins west within the strip
 set west_strip {}
 foreach pattern {l2_* reg_* scan_* test_mode clk rst_n reg_clk reg_rst_n} {
   set west_strip [concat $west_strip [ports_matching $pattern]]
 }
 set_io_pin_constraint -pin_names $west_strip -region left:[expr {$strip_bottom + $keepout_y}]-[expr {$strip_top - $keepout_y}]
-foreach pipe {0 1 2 3} {
-  set bottom [dict get $row_bottom u_pipe$pipe]
-  set top [expr {$bottom + $pipe_height}]
-  set_io_pin_constraint -pin_names [ports_matching req${pipe}_*] -region left:$bottom-$top
-  set_io_pin_constraint -pin_names [ports_matching tex${pipe}_*] -region right:$bottom-$top
-}
 place_pins -hor_layers {Metal3 Metal5} -ver_layers Metal4
 
 # Swap in scan flops before the grid is built
@@ -145,7 +226,6 @@ swap_scan_flops scan_en
 # south and the ties east to west, and are put back before the database is
 # written.
 connect_supplies
-set tech [[ord::get_db] getTech]
 set top_metal1 [$tech findLayer TopMetal1]
 set top_metal2 [$tech findLayer TopMetal2]
 $top_metal1 setDirection HORIZONTAL
@@ -173,10 +253,10 @@ foreach {net centre} [list VDD 8.0 VSS 22.0 VSS [expr {$die_width - 8.0}] VDD [e
 # the two channels beside the strip tie its groups instead.
 set tie_width 10.0
 foreach centre [list \
-  [expr {$edge_margin + $pipe_height + $channel / 2}] \
-  [expr {$strip_bottom - $channel / 2}] \
-  [expr {$strip_top + $channel / 2}] \
-  [expr {$strip_top + 1.5 * $channel + $pipe_height}]] {
+  [expr {($pipe3_top + [dict get $row_bottom u_pipe2]) / 2}] \
+  [expr {($pipe2_top + $strip_bottom) / 2}] \
+  [expr {($strip_top + $pipe1_bottom) / 2}] \
+  [expr {($pipe1_bottom + $pipe_height + $pipe0_bottom) / 2}]] {
   add_pdn_stripe -grid top -layer TopMetal1 -width $tie_width -pitch $die_height \
     -offset [expr {$centre - $tie_width / 2 - 1.0}] -number_of_straps 1 -nets VDD
   add_pdn_stripe -grid top -layer TopMetal1 -width $tie_width -pitch $die_height \
@@ -223,17 +303,21 @@ foreach share {0.1 0.3 0.5 0.7 0.9} north {VDD VSS VDD VSS VDD} {
   }
 }
 
-# Check the grid's static drop with the taps as the only sources
-# Before placement only the partitions and the buffer's macros draw current:
-# each pipe is taken at 86 mW and each buffer macro at 6.8 mW, their shares
-# of the sustained run's expected 0.4 W (0.19 W of it in the 28 macros).
+# Check the grid's static drop at the sustained run's power
+# Before placement only the partitions and the buffer's macros draw current.
+# Each partition draws what its placed database gives at the sustained rate,
+# and the buffer's macros what their Liberty gives with both ports busy.
 set report_dir [file dirname $::env(STAGE_OUTPUT)]
+set handle [open $::env(PIPE_POWER)]
+set pipe_power [string trim [read $handle]]
+close $handle
 foreach name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
-  set_pdnsim_inst_power -inst $name -power 0.086
+  set_pdnsim_inst_power -inst $name -power $pipe_power
 }
-foreach inst $buffer_macros {
-  set_pdnsim_inst_power -inst [$inst getName] -power 0.0068
-}
+set_sustained_activity
+set buffer_power [instances_power $buffer_macros]
+puts [format "power: four partitions %.1f mW, buffer macros %.1f mW, %.1f mW in all" \
+  [expr {4e3 * $pipe_power}] [expr {1e3 * $buffer_power}] [expr {1e3 * (4 * $pipe_power + $buffer_power)}]]
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
   set sources [open $report_dir/taps_$net.csv w]
@@ -246,6 +330,7 @@ foreach net {VDD VSS} {
   }
   close $sources
   analyze_power_grid -net $net -vsrc $report_dir/taps_$net.csv -voltage_file $report_dir/drop_$net.csv
+  report_drop $net $report_dir/drop_$net.csv
 }
 
 write_stage $::env(STAGE_OUTPUT)
