@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include tools/sim.mk
 -include tools/synth.mk
+-include tools/netlist.mk
 -include model/model.mk
 -include flow/flow.mk
 
