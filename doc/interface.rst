@@ -485,7 +485,7 @@ misses. Within a beat, the even cache's miss is sent before the odd cache's.
 Data stage
 ----------
 
-The data stage takes beats strictly in order from a 32-entry probe queue. A hit
+The data stage takes beats strictly in order from a 40-entry probe queue. A hit
 reads both banks at the beat's index. A miss takes the next fill from the
 pipe's fill queue, writes it at the beat's index and uses it in the same cycle,
 so earlier beats still see the old line and later ones the new line. A beat

@@ -102,10 +102,18 @@ missing beat to the cycle in which its data stage can use the fill:
    * - Total
      - 29
 
-At one beat a cycle, 29 beats enter the queue behind the miss, so the
-32-entry probe queue covers the outer pipe at an L2 latency of 16 cycles with
-three entries to spare. The specification states 16 cycles as the L2 latency
-that the design covers at full rate.
+At one beat a cycle, 29 beats enter the queue behind the miss. The L2 port
+takes one miss a cycle for all four pipes, so when every pipe sends a beat
+that misses in both caches at once, the last of those eight misses leaves
+seven cycles after the first. The probe queue therefore holds 40 entries: the
+round trip, the burst of eight, and the two entries that its registered ready
+keeps free. The specification states 16 cycles as the L2 latency that the
+design covers at full rate.
+
+A first version with 32 entries stalled at such bursts. The sustained workload
+measured 3,552 probes in 1,000 cycles at an L2 latency of 16 cycles, and 4,000
+at 14 cycles or less. With 40 entries it measures 4,000 at 16 cycles (the
+record of the first bench runs in ``runs/``).
 
 The miss queue in the strip has eight entries for each pipe, and its credit
 loop for the outer pipe (miss port, relay, queue, credit, relay, counter) takes
@@ -149,7 +157,35 @@ non-default rule of twice the minimum width and spacing, and the partitions'
 own trees start at their pins. Insertion delay is limited to 5.1 ns and skew
 to 0.6 ns, measured flat across the four pipes, the strip and the macros'
 clock pins. The partitions' latency is taken from their own timing views when
-the top's tree is built.
+the top's tree is built: the tree builder balances each partition's ``clk``
+pin, with the latency that its view states, against the strip's registers
+and the buffer macros' clock pins. Leaves drive eight sinks at most.
+``reg_clk`` has a tree of its own for the register block.
+
+The flat figures add each partition's view latency, at the slew that its
+pin sees, to the arrival at the pin. Skew is the spread of the latest
+arrivals at one corner. These figures come from the routed top of the top's
+routing record (Top clock tree and routing):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - Insertion delay, flat
+     - 2.53 ns
+     - 1.18 ns
+   * - Skew, flat
+     - 0.36 ns
+     - 0.20 ns
+   * - Skew with 5% derates, latest late less earliest early
+     - 0.56 ns
+     - 0.28 ns
+   * - Partitions' registers
+     - 1.97 to 2.19 ns
+     - 0.90 to 1.00 ns
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
 a two-stage synchronizer in the strip, followed by one register for each
@@ -179,21 +215,49 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The macros of one pipe take 0.472 mm2 (four banks of 784.48 x 118.78 um and
-two tags of 416.64 x 118.78 um, from their LEF views). The plan's figure of
-about 32 um2 for each placed instance gives 0.86 mm2 of cells for 27,000
-instances, so a core of 2.15 mm2 at 62% utilization. The partition is placed
-as 2.5 mm by 0.86 mm, about 3:1 and long in the data direction.
+The macros of one pipe take 0.472 mm2: four banks of 784.48 x 118.78 um and
+two tags of 416.64 x 118.78 um, from their LEF views. Each cache's macro row
+lies along one long edge, flush with the core edge, with the tag macro at the
+west end and its two banks toward the east. Neighbouring macros stand two
+sites (0.96 um) apart, because abutted macros break the PDK's N-well and
+Metal1 spacing at their shared edge, so a row is 1,987.52 um long. The south
+row is mirrored so that both rows' pins face the central band, which
+holds the tag, data and decode logic and carries every east-west signal that
+does not fit over the macros on Metal5.
 
-Each cache's macro row lies along one long edge, flush with the core edge:
-the tag macro at the west end, then its two banks toward the east. A row is
-1,985.6 um long. The western zone of about 450 um holds no macros and holds
-the request register, the probe generator and the interface to the strip and
-the far side. The north row is mirrored so that both rows' pins face the
-central band of about 620 um, which holds the tag, data and decode logic and
-carries every east-west signal that does not fit over the macros on Metal5.
-The decode lanes and the texel output register sit at the east end of the
-band, with the 290 texel pins on the east edge between the macro rows.
+The core is as wide as its three zones. The western zone of 450 um holds no
+macros. It holds the request register, the probe generator and the interface
+to the strip and the far side. The macro rows follow, and an east zone of
+360 um past the banks holds the decode lanes and the texel output register in
+front of the texel pins. The height follows from the area at 62%. The
+synthesized netlist has 1.067 mm2 of cells once the scan flops are swapped
+in, placement repair added 5.6% to that, and the tree and hold repair about
+two points more, so the core is sized for 8% more cell area than the netlist
+has. The figures below are measured on the routed partition with the macro
+gap (run records Partition resize, Partition route and Partition sign-off,
+first whole run).
+
+.. list-table:: Partition size, measured
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Core
+     - 2,797.92 x 937.44 um (2.623 mm2), 3.0:1
+   * - Die, with one row and six sites of margin
+     - 2,803.68 x 945.00 um
+   * - Band between the macro rows
+     - 699.88 um
+   * - Utilization once placed, cells and macros over the core
+     - 61.2%
+   * - Utilization after the tree, hold repair and routing
+     - 63.0%
+
+Rows stop 10.08 um short of a macro's ends and 7.56 um (two rows) in front
+of its pins. The 10 um at the ends is wider than a TopMetal1 pin strap, which
+keeps the core grid's via stacks off the macro grid's Metal5 straps where a
+strap of the top's groups falls across the end of a macro row.
 
 .. list-table:: Partition pins
    :header-rows: 1
@@ -203,12 +267,18 @@ band, with the 290 texel pins on the east edge between the macro rows.
      - Pins
    * - West
      - ``req_*``, ``clk``, ``rst_n``, ``mbist_*``, ``event_*``, test pins
-   * - East
+   * - East, between the macro rows
      - ``tex_*``
    * - Strip side, western zone
      - ``fill_*``, ``miss_*``, ``relay_*``
    * - Far side, western zone
      - ``far_*``
+
+The partition's own clock tree starts at its ``clk`` pin and balances the
+macros' clock pins with the registers. Its insertion delay at the slow corner
+is 1.37 to 1.47 ns as the tree builder counts it, with 102 ps of skew. The
+first whole sign-off run measured a mean latency of 1.67 ns and a skew of
+0.156 ns with the 5% derates, on the placement before the macro gap.
 
 Top
 ~~~
@@ -220,17 +290,20 @@ faces the strip. The floorplan reads every size of the partition from its
 LEF view and lays the rows out on the global router's gcells of 7.2 um: each
 partition's west edge and strip-side edge lies on a gcell boundary, and every
 partition lies on the top's tracks, so that its pins are on them. The west
-and east channels are 28.8 um, the channels between rows 26.9 to 29.8 um, and
-the margins along the north and south edges 14.7 and 19.7 um. Only the
-strip and the west and east channels beside the partitions hold rows.
+and east channels are 28.8 um and the channels between rows 26.9 to 29.8 um.
+The margins along the north and south edges are 29.0 and 34.0 um, because
+each holds a TopMetal1 tie of each net. Only the strip and the west and east
+channels beside the partitions hold rows.
 
 The strip is as wide as the die and is sized so that its own cells and macros
 fill 62% of it once placed and repaired, with 10% of cell growth allowed for
-repair. The fill buffer's macros form a two-by-two block of 1,406 um by
-274 um near the strip's west end. The block starts east of both strap groups
-at a tenth of the die width, so that the strip's rows west of it run under a
-group of each net. The register block and the L2 interface lie west of it,
-by the L2 pins and the fill-bus pins.
+repair. The fill buffer's macros form a two-by-two block of 1,427 um by
+274 um near the strip's west end, with its two columns 21.6 um (three gcells)
+apart, so that wires and the clock tree can cross the block in its middle.
+The block starts east of every supply strap in the west quarter of the die,
+so that the strip's rows west of it run under straps of each net. The
+register block and the L2 interface lie west of it, by the L2 pins and the
+fill-bus pins.
 
 L2, register and test pins lie on the west edge within the strip's span.
 Every request and texel pin lies straight across the channel from the
@@ -239,22 +312,27 @@ port buffer is placed in that channel at the pin's height. The strip's cells
 are kept out of the west and east channels, which carry the outer pipes'
 clock, reset, test, MBIST and event nets.
 
-.. list-table:: Top floorplan (run 4 of the top's routability record)
+.. list-table:: Top floorplan (the top's routing record, Top clock tree and routing)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Die
-     - 2,859.36 x 4,588.50 um
+     - 2,859.36 x 4,602.78 um
    * - Strip
-     - 661.50 um tall
+     - 646.38 um tall
    * - Utilization, strip and side channels
-     - 54.3% placed (strip alone 60.6%)
+     - 55.4% placed
    * - Worst setup slack before the clock tree
-     - -0.068 ns
+     - +0.136 ns
    * - Global route
-     - 158 gcell edges over capacity, none of the die above 100%
+     - no gcell edge over its tracks, 141 edges into the reserve kept for
+       detailed routing
+   * - Worst setup and hold slack, routed
+     - +0.098 ns at the slow corner, +0.050 ns at the fast corner
+   * - Router markers and antenna violations, routed
+     - 29 and 2, all on texel wires at the partitions' east edges
 
 Power
 -----
@@ -291,10 +369,15 @@ Five VDD and five VSS taps on TopMetal2 are fixed by the pad ring:
 Each tap feeds a group of eight TopMetal2 straps, 19 um wide on a 30 um
 pitch, that runs the full die height. A group holds 152 um of metal and fills
 63% of any stretch of it, within the layer's density limit of 70% in every
-200 um window. The VDD and VSS groups of a tap position lie side by side.
-Same-net groups are tied on TopMetal1 in every channel between rows, and each
-group joins the partitions' TopMetal1 pins below it by TopVia2. The strip's
-Metal1 rails join the groups above them by via stacks, and the west and east
+200 um window. The VDD and VSS groups of a tap position lie side by side,
+so between two groups of one net lie two groups of the other, 98 um apart.
+That gap holds two straps of the first net, 50 um apart, so that no rail of
+the strip runs more than about 300 um between via stacks of its own net, and
+every buffer macro has straps of both nets above it. Same-net straps are
+tied on TopMetal1 in every channel between rows and in both margins, by a
+tie of each net up to 12 um wide, and each group joins the partitions'
+TopMetal1 pins below it by TopVia2. The strip's Metal1 rails join the straps
+above them by via stacks of four columns of cuts, and the west and east
 channels' rails have 8 um straps of their own.
 
 The drop limit is 2% per rail at 1.25 times the sustained run's power. Static
@@ -306,8 +389,12 @@ DC limit at 1.25 times that power.
 The drop checks use the sustained run's rate. Every signal pin toggles in a
 fifth of the core clock's cycles, every single-port macro reads in every
 cycle, and each fill buffer macro takes one write and one read in every
-cycle. These figures come from run 4 of the top's routability record and are
-estimates, because no clock tree is built yet:
+cycle. The partition's power is taken from its routed database, with its
+clock tree, at the same rate. Resistances are the technology LEF's, as the
+sign-off reads them: the platform's wire values, which serve timing, make a
+Metal1 rail about 28 times as resistive. These figures come from the top's
+grid record (Top supply grid and static drop) and are estimates, because the
+activity is not the workload's:
 
 .. list-table::
    :header-rows: 1
@@ -316,19 +403,22 @@ estimates, because no clock tree is built yet:
    * - Figure
      - Value
    * - Each partition, cells and six macros
-     - 115.1 mW
+     - 128.6 mW
    * - Fill buffer macros
      - 26.6 mW
-   * - Strip cells and macros, placed
-     - 80.6 mW
+   * - Strip cells, placed
+     - 53.8 mW
    * - Sustained run, placed
-     - 540.9 mW
+     - 594.7 mW
    * - Static drop before placement, VDD and VSS
-     - 2.40%, 2.88%
+     - 1.27%, 1.26%
    * - Static drop after placement, VDD and VSS
-     - 8.80%, 8.11%
+     - 1.45%, 1.39%
 
-Both figures are over the top's share of 1.2%, so the grid is not finished.
+Both figures are over the top's share of 1.2%. The worst nodes are the
+partitions' pins and the west and east channels' rows, which the groups,
+each fed at one end over 4.6 mm, and the channel ties cannot hold within
+the share.
 
 Timing budgets
 --------------

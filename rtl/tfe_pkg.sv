@@ -6,7 +6,7 @@ package tfe_pkg;
 
   localparam int LINE_BITS = 28;
   localparam int INDEX_BITS = 8;
-  localparam int PROBE_QUEUE_DEPTH = 32;
+  localparam int PROBE_QUEUE_DEPTH = 40;
   localparam int FILL_QUEUE_DEPTH = 8;
   localparam int MISS_QUEUE_DEPTH = 8;
   localparam int MISS_TABLE_ENTRIES = 48;

@@ -26,8 +26,9 @@ module tfe_probe_queue
   output probe_t     head_probe
 );
 
-  localparam int POINTER_BITS = 5;
   localparam int DEPTH = PROBE_QUEUE_DEPTH;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam logic [POINTER_BITS-1:0] LAST_ENTRY = POINTER_BITS'(DEPTH - 1);
 
   // Room kept free for pushes already on their way when the ready register falls
   localparam int MARGIN = 2;
@@ -103,10 +104,10 @@ module tfe_probe_queue
       queue_ready <= 1'b0;
     end else begin
       if (commit) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
       queue_ready <= (count_next <= READY_LIMIT);
