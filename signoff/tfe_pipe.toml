@@ -13,6 +13,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Fill buffer macro of the strip, for the top's testbench in which the partition is tested in place
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
 # Modes
 [[mode]]
 name = "func"
