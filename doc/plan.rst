@@ -218,9 +218,10 @@ Partition
 The macros of one pipe take 0.472 mm2: four banks of 784.48 x 118.78 um and
 two tags of 416.64 x 118.78 um, from their LEF views. Each cache's macro row
 lies along one long edge, flush with the core edge, with the tag macro at the
-west end and its two banks toward the east. Neighbouring macros stand two
-sites (0.96 um) apart, because abutted macros break the PDK's N-well and
-Metal1 spacing at their shared edge, so a row is 1,987.52 um long. The south
+west end and its two banks toward the east. Neighbouring macros stand eight
+sites (3.84 um) apart, because the N-wells and buried N-layers that reach a
+macro's edge must keep 3.2 um from those of its neighbour, so a row is
+1,993.28 um long. The south
 row is mirrored so that both rows' pins face the central band, which
 holds the tag, data and decode logic and carries every east-west signal that
 does not fit over the macros on Metal5.
@@ -244,15 +245,15 @@ first whole run).
    * - Figure
      - Value
    * - Core
-     - 2,797.92 x 937.44 um (2.623 mm2), 3.0:1
+     - 2,803.68 x 937.44 um (2.628 mm2), 3.0:1
    * - Die, with one row and six sites of margin
-     - 2,803.68 x 945.00 um
+     - 2,809.44 x 945.00 um
    * - Band between the macro rows
      - 699.88 um
    * - Utilization once placed, cells and macros over the core
-     - 61.2%
+     - 61.0%
    * - Utilization after the tree, hold repair and routing
-     - 63.0%
+     - 63.2%
 
 Rows stop 10.08 um short of a macro's ends and 7.56 um (two rows) in front
 of its pins. The 10 um at the ends is wider than a TopMetal1 pin strap, which
@@ -276,7 +277,7 @@ strap of the top's groups falls across the end of a macro row.
 
 The partition's own clock tree starts at its ``clk`` pin and balances the
 macros' clock pins with the registers. Its insertion delay at the slow corner
-is 1.37 to 1.47 ns as the tree builder counts it, with 102 ps of skew. The
+is 1.62 to 1.70 ns as the tree builder counts it, with 78 ps of skew. The
 first whole sign-off run measured a mean latency of 1.67 ns and a skew of
 0.156 ns with the 5% derates, on the placement before the macro gap.
 

@@ -1,11 +1,15 @@
 # Top stages
 
 # Partition power at the sustained rate, for the top's drop checks
-$(TOP)/power/stamp: $(PIPE)/place/tfe_pipe.odb FORCE
-	$(call write_stamp,$(PIPE)/place/tfe_pipe.odb $(PIPE_SDC_FUNC) flow/tfe_pipe/setup.tcl flow/tfe/pipe_power.tcl $(FLOW_LIB),func)
+# The power is taken from the database that the partition's views come from,
+# so that its clock tree counts.
+PIPE_POWER_SOURCE := $(or $(PIPE_VIEW_SOURCE),$(PIPE)/place/tfe_pipe.odb)
+
+$(TOP)/power/stamp: $(PIPE_POWER_SOURCE) FORCE
+	$(call write_stamp,$(PIPE_POWER_SOURCE) $(PIPE_SDC_FUNC) flow/tfe_pipe/setup.tcl flow/tfe/pipe_power.tcl $(FLOW_LIB),func)
 
 $(TOP)/power/pipe_power.txt: $(TOP)/power/stamp
-	$(call run_stage,flow/tfe/pipe_power.tcl,MODES=func SDC_FUNC=$(PIPE_SDC_FUNC) STAGE_INPUT=$(PIPE)/place/tfe_pipe.odb POWER_FILE=$@)
+	$(call run_stage,flow/tfe/pipe_power.tcl,MODES=func SDC_FUNC=$(PIPE_SDC_FUNC) STAGE_INPUT=$(PIPE_POWER_SOURCE) POWER_FILE=$@)
 
 # Top floorplan with the four partitions, grid and drop check
 $(TOP)/floorplan/stamp: $(PIPE)/abstract/tfe_pipe.lef $(PIPE)/abstract/tfe_pipe_slow.lib $(TOP)/power/pipe_power.txt FORCE
@@ -23,3 +27,50 @@ $(TOP)/place/stamp: $(TOP)/floorplan/tfe.odb FORCE
 $(TOP)/place/tfe.odb $(TOP)/place/tfe.def &: $(TOP)/place/stamp
 	$(call run_stage,flow/tfe/place.tcl,$(TOP_TIMING) $(TOP_VIEWS) STAGE_INPUT=$(TOP)/floorplan/tfe.odb STAGE_OUTPUT=$(TOP)/place/tfe)
 
+# Every stage from the tree on times the shift mode too, whose chains need
+# hold repair, and loads the fast corner beside the slow one for hold.
+TOP_SDC_SHIFT ?= constraints/tfe_shift.sdc
+TOP_ALL_MODES := func mbist shift
+TOP_TREE_TIMING := MODES='$(TOP_ALL_MODES)' SDC_FUNC=$(TOP_SDC_FUNC) SDC_MBIST=$(TOP_SDC_MBIST) SDC_SHIFT=$(TOP_SDC_SHIFT) EXTRA_CORNERS=fast
+TOP_TREE_INPUTS := $(TOP_SDC_FUNC) $(TOP_SDC_MBIST) $(TOP_SDC_SHIFT) $(PIPE)/abstract/tfe_pipe_slow.lib \
+  $(PIPE)/abstract/tfe_pipe_fast.lib flow/tfe/setup.tcl $(FLOW_LIB)
+
+# Top stages after placement, each on the database of the one before
+# $(1): stage folder, $(2): folder of the stage before, $(3): script
+define top_stage
+$(TOP)/$(1)/stamp: $(TOP)/$(2)/tfe.odb $(PIPE)/abstract/tfe_pipe_slow.lib $(PIPE)/abstract/tfe_pipe_fast.lib FORCE
+	$$(call write_stamp,$(TOP)/$(2)/tfe.odb $(TOP_TREE_INPUTS) flow/tfe/$(3).tcl,$(TOP_ALL_MODES) fast)
+
+$(TOP)/$(1)/tfe.odb $(TOP)/$(1)/tfe.def &: $(TOP)/$(1)/stamp
+	$$(call run_stage,flow/tfe/$(3).tcl,$(TOP_TREE_TIMING) $(TOP_VIEWS) STAGE_INPUT=$(TOP)/$(2)/tfe.odb STAGE_OUTPUT=$(TOP)/$(1)/tfe)
+	@grep -h '^tree:\|^antenna:\|^route:\|^eco:\|^finish:\|^clock:' $(TOP)/$(1)/tfe.log || true
+endef
+
+# Clock trees with setup and hold repair, global route with antenna repair
+# and fill, detailed route, the ECO on the routed database, and the final
+# database
+$(eval $(call top_stage,clock,place,clock))
+$(eval $(call top_stage,global_route,clock,global_route))
+$(eval $(call top_stage,route,global_route,route))
+$(eval $(call top_stage,eco,route,eco))
+$(eval $(call top_stage,final,eco,finish))
+
+.PHONY: clock-top route-top final-top
+clock-top: $(TOP)/clock/tfe.odb
+route-top: $(TOP)/route/tfe.odb
+final-top: $(TOP)/final/tfe.def $(TOP)/final/tfe.gds
+
+# Top GDS, with the partition's, the cells' and the buffer macros' layouts
+TOP_GDS_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
+  $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PIPE)/abstract/tfe_pipe.lef
+TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(firstword $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds)) \
+  $(PIPE)/final/tfe_pipe.gds
+
+$(TOP)/final/tfe.gds: $(TOP)/final/tfe.def $(PIPE)/final/tfe_pipe.gds
+	@echo "layout: $@"
+	strm2gds --lefdef-no-implicit-lef --lefdef-lefs=$(subst $(space),$(comma),$(TOP_GDS_LEFS)) \
+	  --lefdef-macro-resolution-mode=2 --lefdef-lef-layouts=$(subst $(space),$(comma),$(TOP_GDS_CELLS)) \
+	  --lefdef-map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $< $@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	@echo "gds: wrote $@ from $(words $(TOP_GDS_CELLS)) layouts"

@@ -52,3 +52,56 @@ proc report_drop {net file} {
   puts [format "grid: %s worst drop %.1f mV, %.2f%% of %.2f V, against the top's 1.2%%" \
     $net [expr {1e3 * $worst}] [expr {100.0 * $worst / $supply}] $supply]
 }
+
+# Hand back the straps that feed each net halfway between its groups
+# Between two groups of one net lie two groups of the other, and the gap of
+# about 98 um between those holds two straps of the first net, 50 um apart.
+# They halve the longest run of the strip's rails between feeds, and cross
+# the buffer macros where these would otherwise have straps of one net alone
+# above them. The list is {net centre width}, in die x.
+proc top_gap_straps {die_width} {
+  set straps [lsort -real -index 1 [top_strap_groups $die_width]]
+  set gap_straps {}
+  for {set k 1} {$k < [llength $straps]} {incr k} {
+    lassign [lindex $straps [expr {$k - 1}]] west_net west_centre width
+    lassign [lindex $straps $k] east_net east_centre
+    set gap [expr {$east_centre - $west_centre - $width}]
+    if {$west_net ne $east_net || $gap < 60.0} {
+      continue
+    }
+    set net [expr {$west_net eq "VDD" ? "VSS" : "VDD"}]
+    set middle [expr {($west_centre + $east_centre) / 2}]
+    lappend gap_straps [list $net [expr {$middle - 25.0}] $width] [list $net [expr {$middle + 25.0}] $width]
+  }
+  return $gap_straps
+}
+
+# Time the drop with the kit's own resistances
+# The platform's wire values are fitted to signal timing and make Metal1 about
+# ten times as resistive as its sheet value, and the vias ten times less.
+# They overwrite the layers' values in the database, so the drop checks read
+# every layer and cut from the technology LEF itself, as the sign-off does.
+# Source the platform's values again before timing. The contact layer below
+# Metal1 carries no grid shape and is left out.
+proc use_kit_resistances {} {
+  set handle [open $::platform_dir/lef/sg13g2_tech.lef]
+  set layer ""
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set type ""
+      set width 0.0
+    } elseif {$layer eq ""} {
+      continue
+    } elseif {[regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+      set layer ""
+    } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*WIDTH\s+([0-9.]+)\s*;} $line -> width]} {
+    } elseif {[regexp {^\s*RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)} $line -> sheet] && $type eq "ROUTING"} {
+      set_layer_rc -layer $layer -resistance [expr {1e-3 * $sheet / $width}]
+    } elseif {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> cut] && $type eq "CUT" && $layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {1e-3 * $cut}]
+    }
+  }
+  close $handle
+}

@@ -1,9 +1,103 @@
 # Top ECO
 
+# Read the routed database against the built tree
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib report.tcl]
+source [file join [file dirname [info script]] .. lib top_clock.tcl]
 
-# Steps still to be written here, in this order:
-#   read the routed database and the extracted parasitics of each corner
-#   apply the change, legalize only the new and resized cells
-#   destroy the wires of the touched nets and route them again
-error "eco: the top has no ECO yet"
+set report_dir [file dirname $::env(STAGE_OUTPUT)]
+file mkdir $report_dir
+set extract_args [list -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules]
+
+# Hold the buffer macros' inputs to 0.1 ns of hold and the registers' to 0.03 ns
+# The extra 0.07 ns stands as a hold uncertainty on the macros' clock pins
+# while the ECO judges and repairs.
+set macro_clock_pins [buffer_macro_clock_pins]
+set_clock_uncertainty -hold 0.12 [get_pins $macro_clock_pins]
+set hold_margin 0.03
+
+# Count the router's markers and the ends that miss on the extracted wires
+proc count_markers {file} {
+  detailed_route -check_only -output_drc $file
+  set handle [open $file]
+  set markers [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $markers
+}
+proc worst_slacks {margin} {
+  set setup 1.0
+  set hold 1.0
+  foreach scene [get_scenes] {
+    set setup [expr {min($setup, [sta::worst_slack_scene $scene max] * 1e9)}]
+    set hold [expr {min($hold, [sta::worst_slack_scene $scene min] * 1e9 - $margin)}]
+  }
+  return [list $setup $hold]
+}
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
+set markers [count_markers $report_dir/drc_before.rpt]
+extract_parasitics {*}$extract_args
+lassign [worst_slacks $hold_margin] worst_setup worst_hold
+puts [format "eco: %d router markers, worst setup slack %.3f ns, worst hold slack %.3f ns past its margin, %d slew, load and fanout violations" \
+  $markers $worst_setup $worst_hold [limit_violations]]
+
+# Repair the misses on the routed database, fillers out of the way
+# The repair routes the touched nets again and takes back a round that loses.
+set changed 0
+if {$worst_setup < 0.0 || $worst_hold < 0.0 || [limit_violations] > 0} {
+  remove_fillers
+  repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin -extract_args $extract_args \
+    -route_args [list -output_drc $report_dir/drc.rpt]
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+  set changed 1
+}
+
+# Route the nets under the router's markers again from scratch
+# Each try draws the router's choices anew, and the tries stop once no
+# marker is left.
+set report $report_dir/drc_before.rpt
+for {set try 1} {$try <= 3 && $markers > 0} {incr try} {
+  set nets {}
+  set handle [open $report]
+  foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
+    if {![string match net:* $name] && $name ni {VDD VSS} && $name ni $nets} {
+      lappend nets $name
+    }
+  }
+  close $handle
+  global_route -start_incremental
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/drc.rpt -droute_time_limit 1200 -or_seed $try -verbose 1
+  set report $report_dir/drc_try$try.rpt
+  set markers [count_markers $report]
+  puts "eco: try $try routed [llength $nets] nets under markers again, $markers router markers left"
+  set changed 1
+}
+if {$changed} {
+  extract_parasitics {*}$extract_args
+  lassign [worst_slacks $hold_margin] worst_setup worst_hold
+  set markers [count_markers $report_dir/drc.rpt]
+  puts [format "eco: after the repair %d router markers, worst setup slack %.3f ns, worst hold slack %.3f ns past its margin, %d slew, load and fanout violations" \
+    $markers $worst_setup $worst_hold [limit_violations]]
+} else {
+  puts "eco: nothing to repair"
+}
+unset_clock_uncertainty -hold [get_pins $macro_clock_pins]
+
+# Time the result with the constraints as written
+puts "eco: [check_wiring] wiring faults, [check_antennas -report_file $report_dir/antenna.rpt] antenna violations"
+report_flat_tree $report_dir
+report_hold_setup $report_dir
+report_stage $report_dir
+write_stage $::env(STAGE_OUTPUT)

@@ -45,7 +45,9 @@ set pitch_y [ord::dbu_to_microns [[$tech findLayer Metal3] getPitch]]
 set gcell [expr {15 * $pitch_x}]
 set channel_limit 30.0
 set channel [expr {floor($channel_limit / $gcell) * $gcell}]
-set edge_margin [expr {2 * $gcell}]
+# The north and south margins hold a TopMetal1 tie of each net, which joins
+# the far ends of the groups fed from the other edge to the taps.
+set edge_margin [expr {4 * $gcell}]
 
 # Place an edge at the last gcell boundary that keeps the channel within its
 # limit, on the top's horizontal track grid
@@ -139,26 +141,34 @@ foreach name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
 }
 
 # Place the buffer's macros as a two-by-two block near the strip's west end
-# The block starts east of both strap groups at a tenth of the die width, so
-# that the strip's rows west of it run under a group of each net. The lower
-# row faces its pins down and the upper row up, so both face the logic
-# between the block and the fill-bus pins on the strip's edges.
+# The block starts east of every strap in the west quarter of the die: both
+# groups at a tenth of the die width, the first pair of VDD straps between
+# the VSS groups and the first straps of the VSS group at 0.3. The strip's
+# rows west of it then run under straps of each net and are fed from both
+# ends.
+# The lower row faces its pins down and the upper row up, so both face the
+# logic between the block and the fill-bus pins on the strip's edges.
 set keepout_x [expr {5 * $site_width}]
 set keepout_y [expr {2 * $row_height}]
 set block_left [expr {$channel + 150.0}]
-foreach strap [top_strap_groups $die_width] {
+foreach strap [concat [top_strap_groups $die_width] [top_gap_straps $die_width]] {
   lassign $strap net centre width
-  if {$centre < 0.2 * $die_width} {
+  if {$centre < 0.25 * $die_width} {
     set block_left [expr {max($block_left, $centre + $width / 2 + $keepout_x)}]
   }
 }
 set block_left [expr {ceil($block_left / $site_width) * $site_width}]
 set block_bottom [snap_near [expr {($strip_bottom + $strip_top) / 2 - $buffer_height}] $pitch_y]
+# The two columns stand three gcells apart, which gives the wires and the
+# clock tree a way across the block in its middle. Abutted, each macro's grid
+# also ended at the shared edge, with the TopMetal1 pads of the two grids
+# under one strap 0.5 um apart, closer than the layer's spacing.
+set column_gap [expr {ceil(3 * $gcell / $site_width) * $site_width}]
 set index 0
 foreach inst $buffer_macros {
   set column [expr {$index % 2}]
   set upper [expr {$index / 2}]
-  set x [expr {$block_left + $column * $buffer_width}]
+  set x [expr {$block_left + $column * ($buffer_width + $column_gap)}]
   set y [expr {$block_bottom + $upper * $buffer_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$upper ? "MX" : "R0"}] -exact
   $inst setPlacementStatus FIRM
@@ -239,6 +249,13 @@ foreach strap [top_strap_groups $die_width] {
     -number_of_straps 1 -nets $net -extend_to_boundary
 }
 
+# Feed each net's rails halfway across the long gaps between its groups
+foreach strap [top_gap_straps $die_width] {
+  lassign $strap net centre width
+  add_pdn_stripe -grid top -layer TopMetal2 -width $width -pitch $die_width -offset $centre \
+    -number_of_straps 1 -nets $net -extend_to_boundary
+}
+
 # Feed the rails of the west and east channels from their own narrow straps
 set channel_strap 8.0
 foreach {net centre} [list VDD 8.0 VSS 22.0 VSS [expr {$die_width - 8.0}] VDD [expr {$die_width - 22.0}]] {
@@ -246,23 +263,37 @@ foreach {net centre} [list VDD 8.0 VSS 22.0 VSS [expr {$die_width - 8.0}] VDD [e
     -number_of_straps 1 -nets $net
 }
 
-# Tie same-net groups on TopMetal1 in every channel
-# The channels hold no rows, so the ties can be wide. The strip has no ties
-# of its own: a tie of one net over the strip's rows stops the other net's
-# rails from reaching TopMetal2, and the grid builder then fails on them, so
-# the two channels beside the strip tie its groups instead.
-set tie_width 10.0
-foreach centre [list \
-  [expr {($pipe3_top + [dict get $row_bottom u_pipe2]) / 2}] \
-  [expr {($pipe2_top + $strip_bottom) / 2}] \
-  [expr {($strip_top + $pipe1_bottom) / 2}] \
-  [expr {($pipe1_bottom + $pipe_height + $pipe0_bottom) / 2}]] {
-  add_pdn_stripe -grid top -layer TopMetal1 -width $tie_width -pitch $die_height \
-    -offset [expr {$centre - $tie_width / 2 - 1.0}] -number_of_straps 1 -nets VDD
-  add_pdn_stripe -grid top -layer TopMetal1 -width $tie_width -pitch $die_height \
-    -offset [expr {$centre + $tie_width / 2 + 1.0}] -number_of_straps 1 -nets VSS
+# Tie same-net groups on TopMetal1 in every channel and both margins
+# These spans hold no rows, so each tie crosses both nets' groups over the
+# full die width. A tie keeps 3.5 um from the rows of the strip and of the
+# west and east channels, whose via stacks reach TopMetal2 through
+# TopMetal1, and 1 um from the south edge. The grid builder wants a strap's
+# offset to lie one strap width inside the die, so the north tie keeps 7 um
+# from the north edge.
+set tie_spans [list \
+  [list 0.0 [dict get $row_bottom u_pipe3] 1.0 3.5] \
+  [list $pipe3_top [dict get $row_bottom u_pipe2] 3.5 3.5] \
+  [list $pipe2_top $strip_bottom 3.5 3.5] \
+  [list $strip_top $pipe1_bottom 3.5 3.5] \
+  [list [expr {$pipe1_bottom + $pipe_height}] $pipe0_bottom 3.5 3.5] \
+  [list [expr {$pipe0_bottom + $pipe_height}] $die_height 3.5 7.0]]
+set tie_gap 2.0
+foreach span $tie_spans {
+  lassign $span low high low_clearance high_clearance
+  set room [expr {$high - $low - $low_clearance - $high_clearance - $tie_gap}]
+  set tie_width [expr {min(12.0, floor(5.0 * $room) / 10.0)}]
+  add_pdn_stripe -grid top -layer TopMetal1 -width $tie_width -pitch $die_height -allow_out_of_core \
+    -offset [expr {$low + $low_clearance + $tie_width / 2}] -spacing [expr {$room - 2 * $tie_width + $tie_gap}] \
+    -number_of_straps 1 -nets {VDD VSS} -starts_with POWER
+  puts [format "grid: ties of %.1f um in the span from %.2f to %.2f um" $tie_width $low $high]
 }
-add_pdn_connect -grid top -layers {Metal1 TopMetal2} -max_columns 8
+
+# Join the rails to the straps with stacks of four columns of cuts
+# A stack stands in every row under every strap, and its pads on Metal2 to
+# Metal4 cut the vertical tracks below it. Stacks of eight columns took a
+# tenth of the strip's vertical tracks and left the global route over
+# capacity beside the buffer macros.
+add_pdn_connect -grid top -layers {Metal1 TopMetal2} -max_columns 4
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # Join the partitions' TopMetal1 pins and the buffer's Metal4 pins
@@ -318,6 +349,7 @@ set_sustained_activity
 set buffer_power [instances_power $buffer_macros]
 puts [format "power: four partitions %.1f mW, buffer macros %.1f mW, %.1f mW in all" \
   [expr {4e3 * $pipe_power}] [expr {1e3 * $buffer_power}] [expr {1e3 * (4 * $pipe_power + $buffer_power)}]]
+use_kit_resistances
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
   set sources [open $report_dir/taps_$net.csv w]

@@ -140,11 +140,13 @@ foreach inst [$block getInsts] {
 set own_power [instances_power $own]
 puts [format "power: four partitions %.1f mW, strip cells and macros %.1f mW, %.1f mW in all" \
   [expr {4e3 * $pipe_power}] [expr {1e3 * $own_power}] [expr {1e3 * (4 * $pipe_power + $own_power)}]]
+use_kit_resistances
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -vsrc [file dirname $::env(STAGE_INPUT)]/taps_$net.csv \
     -voltage_file $report_dir/drop_$net.csv
   report_drop $net $report_dir/drop_$net.csv
 }
+source $::platform_dir/setRC.tcl
 
 report_stage $report_dir
 write_stage $::env(STAGE_OUTPUT)

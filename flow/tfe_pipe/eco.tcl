@@ -1,9 +1,51 @@
 # Partition ECO
 
+# Read the routed database against the built tree
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib report.tcl]
+source [file join [file dirname [info script]] .. lib pipe_timing.tcl]
+source [file join [file dirname [info script]] .. lib pipe_report.tcl]
 
-# Steps still to be written here, in this order:
-#   read the routed database and the extracted parasitics of each corner
-#   apply the change, legalize only the new and resized cells
-#   destroy the wires of the touched nets and route them again
-error "eco: the partition has no ECO yet"
+set report_dir [file dirname $::env(STAGE_OUTPUT)]
+set extract_args [list -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules]
+
+# Aim setup 0.3 ns past zero on the flow's own extraction
+# It extracts at the rules' nominal capacitance, which sign-off raises by 12%
+# at the slow corner, and read setup 0.27 and 0.29 ns better than sign-off in
+# its first two whole runs.
+set setup_target 0.3
+
+# Find the ends that miss on the extracted wires, 0.1 ns of hold into the macros
+add_macro_hold_margin
+extract_parasitics {*}$extract_args
+set worst_setup 1.0
+set worst_hold 1.0
+foreach scene [get_scenes] {
+  set worst_setup [expr {min($worst_setup, [sta::worst_slack_scene $scene max] * 1e9 - $setup_target)}]
+  set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene $scene min] * 1e9 - $::register_hold_margin)}]
+}
+puts [format "eco: worst setup slack %.3f ns and worst hold slack %.3f ns past their margins" $worst_setup $worst_hold]
+
+# Repair them on the routed database, fillers out of the way
+# The repair routes the touched nets again and takes back a round that loses.
+if {$worst_setup < 0.0 || $worst_hold < 0.0} {
+  remove_fillers
+  repair_routed_timing -setup_margin $setup_target -hold_margin $::register_hold_margin -extract_args $extract_args \
+    -route_args [list -output_drc $report_dir/drc.rpt]
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+  set remaining [finish_route]
+  puts "eco: $remaining router violations left after the repair"
+  extract_parasitics {*}$extract_args
+} else {
+  puts "eco: nothing to repair"
+}
+remove_macro_hold_margin
+
+# Time the result with the constraints as written
+report_tree $report_dir
+report_hold_setup $report_dir
+report_stage $report_dir
+write_stage $::env(STAGE_OUTPUT)

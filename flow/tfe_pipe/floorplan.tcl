@@ -51,19 +51,36 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area + [scan_swap_area_growth]}]
 
+# Zones at the ends of the macro rows
+# The east zone past the banks holds the decode lanes and the texel output
+# register in front of the texel pins.
 set utilization 0.62
 set west_zone 450.0
-set east_zone 50.0
-set row_length 0.0
+set east_zone 360.0
+
+# Leave a gap of eight sites between neighbouring macros
+# Abutted macros break the kit's rules at their shared edge: their N-wells
+# stand 1.56 um apart against 1.8 um (NW.b1) and their edge Metal1 0.12 um
+# against 0.18 um (M1.b). A gap of two sites put the N-wells and buried
+# N-layers that reach the macros' edges 0.96 um apart, which the deck judges
+# as wells of different nets (NBL.c, 3.2 um). Eight sites clear them all.
+set macro_gap [expr {8 * $site_width}]
+set row_length [expr {-$macro_gap}]
 foreach inst [dict get $rows even] {
-  set row_length [expr {$row_length + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+  set row_length [expr {$row_length + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $macro_gap}]
 }
 set macro_height [ord::dbu_to_microns [[[lindex [dict get $rows even] 0] getMaster] getHeight]]
 set core_width [expr {ceil(($west_zone + $row_length + $east_zone) / $site_width) * $site_width}]
 
-# The band between the macro rows carries the tag, data and decode logic, so
-# it never gets narrower than 100 um even for a small netlist.
-set needed_height [expr {($cell_area + $macro_area) / ($utilization * $core_width)}]
+# Size the height for the placed figure, not the netlist's
+# Placement repair grew the cells by 5.6% on this netlist, and the tree and
+# hold repair add about two points more, so the core is sized for 8% more
+# cell area than the swapped netlist has. The band between the macro rows
+# carries the tag, data and decode logic, so it never gets narrower than
+# 100 um even for a small netlist.
+set repair_growth 0.08
+set placed_area [expr {$cell_area * (1.0 + $repair_growth) + $macro_area}]
+set needed_height [expr {$placed_area / ($utilization * $core_width)}]
 set least_height [expr {2 * $macro_height + 100.0}]
 set core_height [expr {ceil(max($needed_height, $least_height) / $row_height) * $row_height}]
 
@@ -71,9 +88,10 @@ set margin_x [expr {6 * $site_width}]
 set margin_y $row_height
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um at %.1f%%, %.1f%% expected once placed and repaired" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
@@ -92,12 +110,17 @@ foreach {cache y orientation} [list even $core_bottom MX odd [expr {$core_top - 
   foreach inst [dict get $rows $cache] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+    set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]] + $macro_gap}]
   }
 }
 
 # Keep rows clear of the macros, wider on the pin side
-set keepout_x [expr {5 * $site_width}]
+# Rows stop 10 um short of a macro's ends, more than the width of a TopMetal1
+# pin strap, and the macro grid below keeps the same halo. The macro grid runs
+# its Metal5 straps out to the far edge of a TopMetal1 strap that straddles a
+# macro's end, and a rail's via stack under that strap put its TopVia1 cut
+# into their via array (28 cut and spacing markers at the rows' ends).
+set keepout_x [expr {21 * $site_width}]
 set keepout_y [expr {2 * $row_height}]
 cut_rows -halo_width_x $keepout_x -halo_width_y $keepout_y
 
@@ -173,7 +196,8 @@ foreach strap [top_strap_groups $top_width] {
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 8
 
 # Cross the macros' Metal4 supply pins with Metal5 straps
-define_pdn_grid -name macros -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE
+define_pdn_grid -name macros -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE \
+  -halo [list $keepout_x $keepout_y $keepout_x $keepout_y]
 add_pdn_stripe -grid macros -layer Metal5 -width 3.0 -pitch 24.0 -offset 6.0
 add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}

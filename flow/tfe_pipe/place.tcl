@@ -25,6 +25,11 @@ improve_placement
 # Stitching comes after setup repair, which would otherwise rebuild the
 # scan connections out of nearby logic that happens to carry the same value.
 stitch_scan_chains [scan_flops] [ports_matching scan_in*] [ports_matching scan_out*] *.stage1*
+
+# Put a buffer between every port that switches and its logic
+# Sign-off wants one at each such port. This comes after stitching, so that
+# the scan inputs are buffered in front of their first flop.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -12,6 +12,18 @@ if {[info exists ::env(CORNER)]} {
 }
 set libraries [read_kit_libs $corner $macros]
 
+# Read the libraries of the further corners that EXTRA_CORNERS names
+# Hold is repaired with the fast corner loaded beside the slow one. Every
+# library must be read before the first scene is defined.
+set extra_corners {}
+if {[info exists ::env(EXTRA_CORNERS)]} {
+  set extra_corners $::env(EXTRA_CORNERS)
+}
+set extra_libraries {}
+foreach extra $extra_corners {
+  dict set extra_libraries $extra [read_kit_libs $extra $macros]
+}
+
 # Read the netlist, or the database of the stage before
 if {[info exists ::env(STAGE_INPUT)]} {
   read_db $::env(STAGE_INPUT)
@@ -24,6 +36,14 @@ if {[info exists ::env(STAGE_INPUT)]} {
 # Time each mode at that corner
 read_timing_modes $corner $libraries
 apply_kit_settings
+
+# Time each mode at the further corners too
+foreach extra $extra_corners {
+  foreach mode $::env(MODES) {
+    define_scene ${mode}_$extra -mode $mode -liberty [dict get $extra_libraries $extra]
+  }
+}
+set_mode [lindex $::env(MODES) 0]
 
 # Route signals up to Metal5 and keep TopMetal1 for the supply pins
 set signal_layers Metal2-Metal5

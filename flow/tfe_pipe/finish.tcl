@@ -1,0 +1,18 @@
+# Partition final database
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Check what is handed on
+check_placement
+set drc_report [file dirname $::env(STAGE_OUTPUT)]/drc.rpt
+detailed_route -check_only -output_drc $drc_report
+set handle [open $drc_report]
+set markers [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+puts "finish: $markers router markers, supply wires included"
+puts "finish: [check_wiring] wiring faults"
+puts "finish: [check_antennas] antenna violations"
+
+# Write the database, its DEF and the netlist
+write_stage $::env(STAGE_OUTPUT)
+write_verilog $::env(STAGE_OUTPUT).v
