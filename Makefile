@@ -13,3 +13,8 @@ include tools/tools.mk
 .PHONY: help
 help:
 	@echo "make bench | model | synth | place | ci | signoff"
+
+# Integration checks, as CI runs them
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Integration checks, in the order that their inputs are built
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+# Run one step, log it and count its result
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   $name FAILED in $((SECONDS - start)) s, last lines of $log_dir/$name.log:"
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# Check the verdict line of a partial sign-off run
+signoff_partial() {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out" || return 1
+  grep -q '"verdict": *"PARTIAL"\|"verdict": *"OPEN"\|"verdict": *"PASS"' "$out/report.json"
+}
+
+step signoff-pipe signoff_partial build/ci/signoff-pipe signoff/tfe_pipe.toml --only lock,design,bench
+step signoff-top signoff_partial build/ci/signoff-top signoff/tfe.toml --only lock,design,bench
+step mutants signoff_partial build/ci/mutants signoff/tfe.toml --only mutants
+step synth make synth
+step place make place
+step floorplan make check-floorplan
+step floorplan-faults make check-floorplan-test
+step early-pipe signoff_partial build/ci/early-pipe signoff/tfe_pipe.toml --early build/tfe_pipe/place/tfe_pipe.def
+step early-top signoff_partial build/ci/early-top signoff/tfe.toml --early build/tfe/place/tfe.def
+step route make final-pipe final-top
+step netlist make netlist-checks
+
+echo "ci: ${passed} passed, ${failed} failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi
