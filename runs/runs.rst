@@ -1,0 +1,127 @@
+Runs
+====
+
+One row for each run that decided something, oldest first. Slack is the worst
+setup slack at the slow corner over ``func`` and ``mbist`` (WNS and TNS) and
+the worst hold slack at the fast corner. Overflow is the global router's count
+of gcell edges over capacity. Area is the cell area without macros, or the
+utilization where the run measured it. The record of each run is the file
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 9 9 9 12 8 13 18
+
+   * - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - both
+     - synthesis
+     - +0.02 (estimate)
+     - 0
+     -
+     -
+     -
+     - 0.904 and 0.584 mm2
+     - ``synth-first.rst``
+   * - ``tfe_pipe``
+     - placement
+     - +0.409
+     - 0
+     -
+     - 0
+     -
+     - 64.2%
+     - ``place-first.rst``
+   * - ``tfe``
+     - placement
+     - -0.247
+     - -19.07
+     -
+     - 211,673 predicted
+     -
+     - 68.6%
+     - ``place-first.rst``
+   * - ``tfe``
+     - global route
+     - -0.068
+     - -0.264
+     -
+     - 158
+     -
+     - 54.3%
+     - ``place-top-routability.rst``
+   * - ``tfe_pipe``
+     - placement, resized
+     - +0.033
+     - 0
+     -
+     - 0
+     -
+     - 61.1%
+     - ``pipe-resize.rst``
+   * - ``tfe_pipe``
+     - detailed route
+     - +0.411
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 63.0%
+     - ``pipe-route.rst``
+   * - ``tfe_pipe``
+     - whole sign-off
+     - +0.139
+     - 0
+     - +0.042
+     - 0
+     - 0 (412 inside macros)
+     - 63.0%
+     - ``pipe-signoff-first.rst``
+   * - ``tfe_pipe``
+     - whole sign-off
+     - +0.034
+     - 0
+     - +0.072
+     - 0
+     - 40
+     - 63.0%
+     - ``pipe-signoff-second.rst``
+   * - ``tfe``
+     - final database
+     - +0.098
+     - 0
+     - +0.050
+     - 0 (141 over adjusted)
+     - 29 router markers
+     -
+     - ``top-route.rst``
+   * - both
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bench-first.rst``
+   * - both
+     - netlist checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``netlist-checks-first.rst``
+
+The first and second whole sign-off runs of the partition were made on the
+netlist with a 32-entry probe queue. The RTL has 40 entries since the record
+of the first bench runs, so both levels' layouts are rebuilt by the next
+``make`` and CI run.
