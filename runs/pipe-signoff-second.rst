@@ -62,23 +62,63 @@ database until it gets there::
    * - Setup slack, sign-off
      - +0.139 ns
      - +0.034 ns
-     -
+     - +0.140 ns
    * - Hold slack, sign-off
      - +0.042 ns
      - +0.072 ns
-     -
+     - +0.087 ns
    * - Ports without a buffer
      - 272
      - 0
-     -
+     - 0
    * - DRC markers counted
      - 0 (412 inside the macros)
      - 40
-     -
+     - 0
    * - Utilization
      - 63.0%
      - 63.0%
      - 63.2%
 
-The third run, on the layout with eight sites between the macros and the ECO's
-setup target, is recorded below once it ends.
+Third run
+---------
+
+The third whole run judged the layout with eight sites between the macros and
+the ECO's setup target, with the configuration now naming the strip's macro,
+so that the bench, coverage and power ran too. It took 42 minutes::
+
+   PASS  drc          3 of 3 items passed, 2545 s
+   figures: bench_probes_per_1000_cycles=4000 bench_hit_latency_cycles=17
+   synth_cells=44945 die_area_um2=2.6549e+06 core_area_um2=2.6283e+06
+   cell_area_um2=1.1887e+06 wire_length_um=3.7916e+06 power_mw=64.329
+   period_ns=6.667 setup_slack_ns=0.14037 hold_slack_ns=0.087242
+   SIGNOFF FAIL tfe_pipe (not signed off): 24 passed; failed: mutants, gatesim, rtl, ir; open: record
+
+Placement, macros, grid, routing, antennas, DRC, LVS, corners, parasitics,
+slack, clocks, electrical, equivalence, structure and crossings pass. What
+fails is listed in the pending file:
+
+- ``rtl``: 3,427 of 11,496 registers differ from the RTL, because the RTL's
+  probe queue grew to 40 entries after the netlist was synthesized. A new
+  synthesis sends the layout back to its floorplan.
+- ``gatesim``: every run fails at cycle 1 (``l2_miss_valid not low during
+  rst_n``) on the synthesized netlist as on the final one, so the layout is
+  not its cause.
+- ``mutants``: 25 of 30 caught, against 85%.
+- ``ir``: the drop is 0.415% on VDD and 0.774% on VSS against the
+  partition's 0.4%. The worst VSS node is an input buffer at the south-west
+  corner (22.5, 4.0) um, 250 um from the nearest VSS pin strap. The rails are
+  fed only through the via stacks under the 20 TopMetal1 pin straps of each
+  net, so Metal5 straps across the core are the next change to the grid.
+
+Tried and taken back
+--------------------
+
+The top's router leaves markers at the texel pins, because the abstract's
+obstruction on Metal3 covers each pin up to 0.38 um from its outer end (it is
+the pin's own wire, grown to merge). A trial made every pin 2 um long, kept
+all other wires out of a 1 um strip along the die's edge and cut the
+abstract's obstructions back from that strip. It routed clean, but the
+detailed route left 167 antenna violations and setup at -0.116 ns, which the
+ECO did not close, so it was taken back. The abstract stays as the tool
+writes it, with the routed wires shown within 30 um of the edge.
