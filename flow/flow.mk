@@ -18,7 +18,8 @@ SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
 place: place-pipe place-top
 place-pipe: $(PIPE)/place/tfe_pipe.odb
-place-top: $(TOP)/place/tfe.odb
+# The top's sign-off runs read every corner's view of the partition
+place-top: $(TOP)/place/tfe.odb abstract-pipe
 abstract-pipe: $(PIPE)/abstract/tfe_pipe.lef $(PIPE)/abstract/tfe_pipe_typ.lib $(PIPE)/abstract/tfe_pipe_fast.lib
 picture: $(PIPE)/place/tfe_pipe.png $(TOP)/place/tfe.png
 

@@ -30,7 +30,7 @@ def plant_stuck_bit(top_netlist, pipe_netlist, pipe, macro, out_dir):
         DATA_MACRO, match.group(1), PIPE_MACROS[macro], match.group(2)), text, count=1)
     if renamed != 1 or replaced != 1:
         raise SystemExit("mbist: macro %d (%s) is not a %s in %s" % (macro, PIPE_MACROS[macro], DATA_MACRO, pipe_netlist))
-    pipe_copy = os.path.join(out_dir, "stuck_" + os.path.basename(pipe_netlist))
+    pipe_copy = os.path.join(out_dir, "stuck_tfe_pipe.v")
     with open(pipe_copy, "w") as handle:
         handle.write(text)
 
@@ -38,7 +38,7 @@ def plant_stuck_bit(top_netlist, pipe_netlist, pipe, macro, out_dir):
     text, replaced = re.subn(r"\btfe_pipe(\s+)u_pipe%d\b" % pipe, r"tfe_pipe_stuck\1u_pipe%d" % pipe, text, count=1)
     if replaced != 1:
         raise SystemExit("mbist: no u_pipe%d in %s" % (pipe, top_netlist))
-    top_copy = os.path.join(out_dir, "stuck_" + os.path.basename(top_netlist))
+    top_copy = os.path.join(out_dir, "stuck_tfe.v")
     with open(top_copy, "w") as handle:
         handle.write(text)
     print("mbist: u_pipe%d.%s has a stuck output bit" % (pipe, PIPE_MACROS[macro][1:]), flush=True)
