@@ -94,6 +94,13 @@ stitch_scan_chains $register_flops {scan_in[39]} {scan_out[39]} *.stage1*
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup again on the stitched netlist
+# The chains' new loads and the legalization moves after the first repair
+# can undo it: one run read -0.98 ns on the miss table's compare here.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
 check_placement
 
 # Set the router's layer settings after placement
