@@ -103,6 +103,15 @@ named in the last column.
      -
      - ``top-route.rst``
    * - both
+     - final database, clean clone
+     - +0.122 and +0.376 placed, +0.005 routed (top)
+     - 0
+     - +0.027 (top)
+     - 0
+     - 0
+     - 61.3% and 54.6%
+     - ``ci-first.rst``
+   * - both
      - testbench
      -
      -
@@ -121,7 +130,6 @@ named in the last column.
      -
      - ``netlist-checks-first.rst``
 
-The first and second whole sign-off runs of the partition were made on the
-netlist with a 32-entry probe queue. The RTL has 40 entries since the record
-of the first bench runs, so both levels' layouts are rebuilt by the next
-``make`` and CI run.
+The partition's whole sign-off runs were made on the netlist with a 32-entry
+probe queue. The RTL has 40 entries since the record of the first bench runs;
+the clean-clone run is the first layout of both levels with it.
