@@ -1,0 +1,103 @@
+# Uklune-TFE
+
+Uklune-TFE is the texture fetch and decompression front end of a flight
+simulator's image generator. Four identical pipes take texture requests,
+compute level of detail and anisotropy, step up to eight bilinear probes on two
+mip levels, look them up in their own caches of BC1, BC2 and BC3 blocks,
+decode the blocks and send eight RGBA8 texels with their weights per probe. A
+strip between the pipes merges their misses, sends them to L2 and returns each
+fill to each pipe in that pipe's own miss order. The design is built on the
+IHP SG13G2 PDK at 150 MHz as one hardened pipe partition, `tfe_pipe`, placed
+four times around the top level `tfe`.
+
+![Placed top level](doc/images/tfe.png)
+
+The documents are in `doc/`: the plan with floorplan, clocking, power and
+budgets (`plan.rst`), the port and register specification (`interface.rst`),
+the integration notes (`integration.rst`), the design review table
+(`design_review.rst`) and the protocol models (`models.rst`). Run records are
+in `runs/`.
+
+## Status
+
+Neither level is signed off. Both levels run from RTL to a routed database
+and GDS at full size in CI, with no router violation, and the testbench
+passes at both levels with the mutation check. The partition's last whole
+sign-off run (`runs/pipe-signoff-second.rst`) passed 24 checks, among them
+equivalence, crossings, routing, antennas, DRC, LVS, slack and clocks, on a
+netlist one RTL change older than the current one. What is open stands in
+`signoff/pending`, each row with its figure and cause. The main open items:
+
+* the static drop is over its share at both levels: the partition's 0.77%
+  against 0.4% and the top's 1.45% against 1.2% (estimate before sign-off);
+* the partition's gate-level simulation, RTL check and mutation bar, and the
+  top's whole sign-off run, which has not been made;
+* the current-density, flat-timing and hand-off scripts, coverage and the
+  equivalence check in CI.
+
+RTL is not frozen. The figures below come from the commit that this README
+was last written with, through the runs that each row names.
+
+## Results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 150 MHz | met at both levels placed and routed | `ci-first.rst` |
+| Decode lanes `L` | 2 to 8 | 8 | `synth-first.rst` |
+| Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 46,906 | `ci-first.rst` |
+| Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 26,780 | `ci-first.rst` |
+| Placed setup slack, `func` and `mbist`, slow corner | at least -0.33 ns | +0.122 ns partition, +0.376 ns top | `ci-first.rst` |
+| Routed setup and hold slack, flow's extraction | 0 ns | partition +0.31 / +0.08 ns, top +0.005 / +0.057 ns | `ci-first.rst` |
+| Sign-off setup and hold slack, partition | 0 ns | +0.140 / +0.087 ns (32-entry queue) | `pipe-signoff-second.rst` |
+| Utilization | 62% | 61.3% partition, 54.6% top | `ci-first.rst` |
+| Channels between rows | at most 30 um | 28.6 um and less | `ci-first.rst` |
+| Clock insertion, flat, slow corner | at most 5.1 ns | 2.67 ns | `ci-first.rst` |
+| Clock skew, flat, slow corner | at most 0.6 ns | 0.33 ns (0.56 ns with 5% derates) | `ci-first.rst` |
+| Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | `bench-first.rst` |
+| Hit latency, first probe | at most 18 cycles | 17 | `bench-first.rst` |
+| Static drop, partition, sustained power | at most 0.4% | 0.415% VDD, 0.774% VSS | `pipe-signoff-second.rst` |
+| Static drop, top, estimated power 595 mW | at most 1.2% | 1.45% VDD, 1.39% VSS | `top-grid.rst` |
+| Current density at 1.25 times power | under 60% of the DC limit | not measured yet | |
+| MBIST on the flat netlist | passes, planted fault fails | passes, `MBIST_FAIL` 0x00008000 with one stuck bit | `netlist-checks-first.rst` |
+| Scan chains | 8 per pipe, 8 in the strip | 40 chains, 52,199 flops, each shifts its pattern | `netlist-checks-first.rst` |
+| Protocol models | pass within 5 minutes each | 87 s and 81 s, six planted faults found | `doc/models.rst` |
+
+The partition's routed hold figure is past the flow's own hold margin of
+0.03 ns, and its setup figure past the 0.3 ns that the flow keeps for the
+difference to sign-off's extraction.
+
+## Building and testing
+
+The test command, which `.ci/run` calls, is
+
+    make ci
+
+It runs the sign-off command's lock, design and testbench checks at both
+levels, its mutation check, synthesis, the layout flow at full size at both
+levels as far as it goes, the early sign-off of each level on the DEF that
+it placed, the floorplan check and its planted faults, and the netlist checks.
+It prints `N passed, N failed` at the end.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench` | Builds the testbench and runs its twelve runs |
+| `make model` | Runs the two protocol models (needs the `rumur` package; not in CI) |
+| `make synth` | Synthesizes both levels into `build/synth/` |
+| `make place`, `make final-pipe final-top` | Layout of both levels, to placement or to GDS, into `build/tfe_pipe/` and `build/tfe/` |
+| `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
+| `make netlist-checks` | Scan shift, four-state reset and flat MBIST on the netlists |
+| `make signoff` | Rebuilds both levels to GDS, runs the whole sign-off of each, then the netlist checks |
+
+A stage reruns only when the content of its inputs changes. `build/` may be
+a link to a folder elsewhere.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only its SIGNOFF PASS signs a level off. Synthesis, layout, simulation and the
+equivalence check run on the tools listed in `tools/README.rst`, which is the
+only place that names them. OpenROAD draws the layout pictures, KLayout merges
+the GDS, and `rumur` (a Debian package) checks the protocol models. The PDK is
+IHP SG13G2 as installed under `$PDK_ROOT`.
