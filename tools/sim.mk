@@ -12,12 +12,11 @@ BENCH_RUNS := test=formats test=misses test=collisions test=workload test=latenc
 	test=mbist_traffic test=random,seed=3
 BENCH_4STATE_RUN := test=reset_core
 
+# The macros' top modules come from tb/tfe_tb_macros.sv, which wraps the kit's
+# core models and checks the BIST enable rule of the datasheets
 KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_KIT := \
-	$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	$(KIT_SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(KIT_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(KIT_CELL_MODELS)/sg13g2_udp.v \
