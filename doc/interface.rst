@@ -646,7 +646,9 @@ Resets
 ------
 
 *``rst_n`` alone.* All core logic resets, and every request, texel, miss and
-fill port is idle or refuses: ``reqP_ready``, ``texP_valid``, ``l2_miss_valid``
+fill port is idle or refuses as soon as the asynchronous reset has propagated
+(a simulation that applies flip-flop resets only at clock edges sees this
+from the third edge): ``reqP_ready``, ``texP_valid``, ``l2_miss_valid``
 and ``l2_fill_ready`` are low. Probes in flight are lost. The register port
 keeps answering, with the counters' last copy, and ``STATUS`` bit 1 is set. An
 MBIST run in progress is abandoned, with ``done`` low, and a request still
