@@ -92,6 +92,9 @@ of the 2% budget at 1.25 times that power for its own ring.
 Hand-off views
 --------------
 
-``make handoff`` builds, for each level, the GDS, the LEF abstract, Liberty
-timing views for the slow, typical and fast corners (each written in a session
-of its own), the netlist, the SPEF of each corner and the SDC of each mode.
+``make final-pipe final-top`` builds the GDS of each level, with the four
+placed partitions merged into the top's, and the partition's LEF abstract and
+its Liberty views for the slow, typical and fast corners, each written in a
+session of its own. The netlists and the SDC of each mode are in the layout's
+and the constraints' folders. A hand-off target that gathers them with the
+SPEF of each corner, and the top's own LEF and Liberty, is not written yet.

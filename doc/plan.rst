@@ -448,14 +448,14 @@ variation early and late, setup at the slow corner (1.08 V, 125 C) and hold at
 the fast one. Every port is registered at the partition boundary, and every
 partition-to-strip connection runs from a register to a register.
 
-The partition's request and texel ports carry the top's budgets unchanged,
-because the top's ports connect straight to them through buffers in the west
-and east channels. The strip-side and far-side ports run from a register in
-one partition or the strip to a register in another across the top's wires.
-The period less the uncertainty is split so that the driving side keeps its
-clock-to-output and the wire, and the receiving side its setup: each side of
-such a connection gets the budgets that the constraints state for it, and the
-two add up to less than the period.
+The partition's budgets are derived from the top's. Its request and texel
+ports reach the top's pins through one port buffer and the channel wire, so
+they take the top's 2.7 and 3.0 ns plus 0.3 ns for those: 3.0 and 3.3 ns. The
+strip-side, far-side, reset, MBIST and event ports run from a register in one
+partition or the strip to a register in another across the top's wires. Of
+such a period the sender keeps 40%, the wire 20% and the receiver 40%, so each
+side sees 60% of the period outside it. Test ports, and every port in
+``shift`` mode, take the top's 25% plus 5% for the top's wires.
 
 Sizes
 -----
