@@ -117,3 +117,46 @@ run in the same runs (see *Directed cases from the protocol models*).
 The mutation check itself was not run again. The sign-off configurations
 must name ``tb/tfe_tb_macros.sv`` as the ``model`` of the three SRAM macros
 before a new mutation run can catch survivor 92.
+
+Partition draw
+--------------
+
+``signoff run signoff/tfe_pipe.toml --only mutants`` draws its mutants over
+the partition's own modules and tests them through the top's testbench. With
+the strengthened testbench it caught 25 of 30 (83.3%, against 85%) and passed
+the control bar. The five survivors of the first bar:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Survivor
+     - Mutant
+     - What a test at the top's ports can see
+   * - 8
+     - ``rtl/tfe_data_stage.sv:219`` ``issue && head_odd_valid`` stuck at 1
+     - An odd bank read whose data no texel uses. Nothing, by the analysis so
+       far.
+   * - 13
+     - ``rtl/tfe_pipe_link.sv:121`` bit 27 of the hold input of
+       ``miss_addr`` stuck at 0
+     - Only the partition's ``miss_addr`` while ``miss_valid`` is low, which
+       the strip does not read. The partition's ports are inside the top, so
+       the testbench can't see it.
+   * - 20
+     - ``rtl/tfe_fill_queue.sv:37`` bit 80 of entry 5's upper neighbour stuck
+       at 0
+     - A wrong bit in a fill that shifts from entry 6 to 5 of a full fill
+       queue. The full-queue case uses lines whose odd block no texel reads,
+       so a case that reads both blocks after a full queue should catch it.
+       Not written yet.
+   * - 25
+     - ``rtl/tfe_front.sv:354`` ``detail_valid`` never reset
+     - A stale probe after ``rst_n`` if the reset lands while that stage
+       holds one. The reset runs do not yet aim the reset at that stage.
+   * - 29
+     - ``rtl/tfe_front.sv:629`` the odd beat's ``unit`` register never reset
+     - A data register that is written before it is read. Nothing.
+
+The partition's mutation check therefore stays open in the pending list. The
+cases for survivors 20 and 25 are the next tests to write.
