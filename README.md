@@ -12,18 +12,18 @@ four times around the top level `tfe`.
 
 ![Placed top level](doc/images/tfe.png)
 
-The documents are in `doc/`: the plan with floorplan, clocking, power and
-budgets (`plan.rst`), the port and register specification (`interface.rst`),
-the integration notes (`integration.rst`), the design review table
-(`design_review.rst`) and the protocol models (`models.rst`). Run records are
-in `runs/`.
+The documents are in `doc/`: the plan with its floorplan, clocking, power and
+budgets, the interface specification of every port and register, the
+integration notes, the design review table and the protocol models. Each run
+that decided something has a record in `runs/`, listed in its table of runs,
+and the last column below gives the record's title.
 
 ## Status
 
 Neither level is signed off. Both levels run from RTL to a routed database
 and GDS at full size in CI, with no router violation, and the testbench
 passes at both levels with the mutation check. The partition's last whole
-sign-off run (`runs/pipe-signoff-second.rst`) passed 24 checks, among them
+sign-off run (Partition sign-off, second and third whole runs) passed 24 checks, among them
 equivalence, crossings, routing, antennas, DRC, LVS, slack and clocks, on a
 netlist one RTL change older than the current one. What is open stands in
 `signoff/pending`, each row with its figure and cause. The main open items:
@@ -42,25 +42,25 @@ was last written with, through the runs that each row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 150 MHz | met at both levels placed and routed | `ci-first.rst` |
-| Decode lanes `L` | 2 to 8 | 8 | `synth-first.rst` |
-| Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 46,906 | `ci-first.rst` |
-| Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 26,780 | `ci-first.rst` |
-| Placed setup slack, `func` and `mbist`, slow corner | at least -0.33 ns | +0.122 ns partition, +0.376 ns top | `ci-first.rst` |
-| Routed setup and hold slack, flow's extraction | 0 ns | partition +0.31 / +0.08 ns, top +0.005 / +0.057 ns | `ci-first.rst` |
-| Sign-off setup and hold slack, partition | 0 ns | +0.140 / +0.087 ns (32-entry queue) | `pipe-signoff-second.rst` |
-| Utilization | 62% | 61.3% partition, 54.6% top | `ci-first.rst` |
-| Channels between rows | at most 30 um | 28.6 um and less | `ci-first.rst` |
-| Clock insertion, flat, slow corner | at most 5.1 ns | 2.67 ns | `ci-first.rst` |
-| Clock skew, flat, slow corner | at most 0.6 ns | 0.33 ns (0.56 ns with 5% derates) | `ci-first.rst` |
-| Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | `bench-first.rst` |
-| Hit latency, first probe | at most 18 cycles | 17 | `bench-first.rst` |
-| Static drop, partition, sustained power | at most 0.4% | 0.415% VDD, 0.774% VSS | `pipe-signoff-second.rst` |
-| Static drop, top, estimated power 595 mW | at most 1.2% | 1.45% VDD, 1.39% VSS | `top-grid.rst` |
+| Core clock | 150 MHz | met at both levels placed and routed | First run of CI from a clean clone |
+| Decode lanes `L` | 2 to 8 | 8 | First synthesis |
+| Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 46,906 | First run of CI from a clean clone |
+| Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 26,780 | First run of CI from a clean clone |
+| Placed setup slack, `func` and `mbist`, slow corner | at least -0.33 ns | +0.122 ns partition, +0.376 ns top | First run of CI from a clean clone |
+| Routed setup and hold slack, flow's extraction | 0 ns | partition +0.31 / +0.08 ns, top +0.005 / +0.057 ns | First run of CI from a clean clone |
+| Sign-off setup and hold slack, partition | 0 ns | +0.140 / +0.087 ns (32-entry queue) | Partition sign-off, second and third whole runs |
+| Utilization | 62% | 61.3% partition, 54.6% top | First run of CI from a clean clone |
+| Channels between rows | at most 30 um | 28.6 um and less | First run of CI from a clean clone |
+| Clock insertion, flat, slow corner | at most 5.1 ns | 2.67 ns | First run of CI from a clean clone |
+| Clock skew, flat, slow corner | at most 0.6 ns | 0.33 ns (0.56 ns with 5% derates) | First run of CI from a clean clone |
+| Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | First testbench runs |
+| Hit latency, first probe | at most 18 cycles | 17 | First testbench runs |
+| Static drop, partition, sustained power | at most 0.4% | 0.415% VDD, 0.774% VSS | Partition sign-off, second and third whole runs |
+| Static drop, top, estimated power 595 mW | at most 1.2% | 1.45% VDD, 1.39% VSS | Top supply grid and static drop |
 | Current density at 1.25 times power | under 60% of the DC limit | not measured yet | |
-| MBIST on the flat netlist | passes, planted fault fails | passes, `MBIST_FAIL` 0x00008000 with one stuck bit | `netlist-checks-first.rst` |
-| Scan chains | 8 per pipe, 8 in the strip | 40 chains, 52,199 flops, each shifts its pattern | `netlist-checks-first.rst` |
-| Protocol models | pass within 5 minutes each | 87 s and 81 s, six planted faults found | `doc/models.rst` |
+| MBIST on the flat netlist | passes, planted fault fails | passes, `MBIST_FAIL` 0x00008000 with one stuck bit | First netlist checks |
+| Scan chains | 8 per pipe, 8 in the strip | 40 chains, 52,199 flops, each shifts its pattern | First netlist checks |
+| Protocol models | pass within 5 minutes each | 87 s and 81 s, six planted faults found | Uklune-TFE protocol models, last run |
 
 The partition's routed hold figure is past the flow's own hold margin of
 0.03 ns, and its setup figure past the 0.3 ns that the flow keeps for the
@@ -97,7 +97,7 @@ a link to a folder elsewhere.
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only its SIGNOFF PASS signs a level off. Synthesis, layout, simulation and the
-equivalence check run on the tools listed in `tools/README.rst`, which is the
-only place that names them. OpenROAD draws the layout pictures, KLayout merges
+equivalence check run on the tools listed in the tools folder's README, which
+is the only place that names them. OpenROAD draws the layout pictures, KLayout merges
 the GDS, and `rumur` (a Debian package) checks the protocol models. The PDK is
 IHP SG13G2 as installed under `$PDK_ROOT`.
