@@ -60,6 +60,8 @@ was last written with, through the runs that each row names.
 | Current density at 1.25 times power | under 60% of the DC limit | not measured yet | |
 | MBIST on the flat netlist | passes, planted fault fails | passes, `MBIST_FAIL` 0x00008000 with one stuck bit | First netlist checks |
 | Scan chains | 8 per pipe, 8 in the strip | 40 chains, 52,199 flops, each shifts its pattern | First netlist checks |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | both bars passed; four of five survivors killed since | First mutation run |
+| Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 83.3% of 30 (open), control bar passed | First mutation run |
 | Protocol models | pass within 5 minutes each | 87 s and 81 s, six planted faults found | Uklune-TFE protocol models, last run |
 
 The partition's routed hold figure is past the flow's own hold margin of
