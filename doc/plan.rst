@@ -341,6 +341,11 @@ Power
 Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
 Metal5 straps across the macros' Metal4 supply pins, and TopMetal1 straps,
 which are the partitions' supply pins and lie under the top's strap groups.
+Because the pins of one net come in runs of four, each pin also has a 4 um
+TopMetal1 strap of the other net 30 um to each side, and 2 um Metal5 ties of
+each net on a 37.8 um pitch join every TopMetal1 strap to the pins. A rail then
+meets a via stack of each net at least every 150 um, where runs of up to
+640 um had none.
 The top routes signals up to Metal5 and keeps TopMetal2 for power.
 
 Five VDD and five VSS taps on TopMetal2 are fixed by the pad ring:

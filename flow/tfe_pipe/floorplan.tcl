@@ -193,7 +193,55 @@ foreach strap [top_strap_groups $top_width] {
   }
   incr index
 }
+
+# Feed the rails between the pin straps
+# The pins of one net come in runs of four that leave up to 250 um of rail
+# with no stack of its own net. Each pin gets a 4 um TopMetal1 strap of the
+# other net 30 um to each side, and Metal5 straps of both nets tie every
+# TopMetal1 strap to the pins across the core.
+# Straps stay 16 um away from the macros' ends, where the macro grid's
+# Metal5 straps run out under the TopMetal1 pins.
+set feed_width 4.0
+set macro_ends {}
+foreach inst $macro_insts {
+  set box [$inst getBBox]
+  lappend macro_ends [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+}
+set taken $pin_centres
+set index 0
+foreach strap [top_strap_groups $top_width] {
+  lassign $strap net centre
+  if {$index % 4 < 2} {
+    set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+    foreach side {-30.0 30.0} {
+      set feed [expr {max($core_left + 6.0, min($die_width - $margin_x - 6.0, $centre - $top_channel + $side))}]
+      set clear 1
+      foreach x [concat $taken $macro_ends] {
+        if {abs($feed - $x) < 16.0} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend taken $feed
+        add_pdn_stripe -grid core -layer TopMetal1 -width $feed_width -pitch $core_width \
+          -offset [expr {$feed - $core_left}] -number_of_straps 1 -nets $other
+      }
+    }
+  }
+  incr index
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 8
+
+# Tie the TopMetal1 straps across the core on Metal5
+# The ties form a grid of their own, because the grid builder takes the
+# Metal1 rails between Metal5 straps of one grid as unfed channels. A tie
+# lies midway between two rails, because over a rail its TopVia1 cuts
+# overlapped those of the rail's own stack (Cut Short at every crossing).
+define_pdn_grid -name ties -voltage_domains CORE
+set tie_pitch [expr {10 * $row_height}]
+add_pdn_stripe -grid ties -layer Metal5 -width 2.0 -pitch $tie_pitch -offset [expr {2.5 * $row_height}] -nets VSS
+add_pdn_stripe -grid ties -layer Metal5 -width 2.0 -pitch $tie_pitch -offset [expr {7.5 * $row_height}] -nets VDD
+add_pdn_connect -grid ties -layers {Metal5 TopMetal1}
 
 # Cross the macros' Metal4 supply pins with Metal5 straps
 define_pdn_grid -name macros -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE \
