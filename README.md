@@ -29,7 +29,8 @@ netlist one RTL change older than the current one. What is open stands in
 `signoff/pending`, each row with its figure and cause. The main open items:
 
 * the static drop is over its share at both levels: the partition's 0.77%
-  against 0.4% and the top's 1.45% against 1.2% (estimate before sign-off);
+  against 0.4% at its last sign-off run (0.40% by the flow's estimate since
+  the grid change) and the top's 1.45% against 1.2% (estimate);
 * the partition's gate-level simulation, RTL check and mutation bar, and the
   top's whole sign-off run, which has not been made;
 * the current-density, flat-timing and hand-off scripts, coverage and the
@@ -55,7 +56,7 @@ was last written with, through the runs that each row names.
 | Clock skew, flat, slow corner | at most 0.6 ns | 0.33 ns (0.56 ns with 5% derates) | First run of CI from a clean clone |
 | Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | First testbench runs |
 | Hit latency, first probe | at most 18 cycles | 17 | First testbench runs |
-| Static drop, partition, sustained power | at most 0.4% | 0.415% VDD, 0.774% VSS | Partition sign-off, second and third whole runs |
+| Static drop, partition, sustained power | at most 0.4% | 0.415% VDD, 0.774% VSS at sign-off before the grid change; 0.324% and 0.401% by the flow's estimate after it | Partition sign-off, second and third whole runs; Partition grid |
 | Static drop, top, estimated power 595 mW | at most 1.2% | 1.45% VDD, 1.39% VSS | Top supply grid and static drop |
 | Current density at 1.25 times power | under 60% of the DC limit | not measured yet | |
 | MBIST on the flat netlist | passes, planted fault fails | passes, `MBIST_FAIL` 0x00008000 with one stuck bit | First netlist checks |
