@@ -56,7 +56,7 @@ was last written with, through the runs that each row names.
 | Clock skew, flat, slow corner | at most 0.6 ns | 0.33 ns (0.56 ns with 5% derates) | First run of CI from a clean clone |
 | Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | First testbench runs |
 | Hit latency, first probe | at most 18 cycles | 17 | First testbench runs |
-| Static drop, partition, sustained power | at most 0.4% | 0.415% VDD, 0.774% VSS at sign-off before the grid change; 0.324% and 0.401% by the flow's estimate after it | Partition sign-off, second and third whole runs; Partition grid |
+| Static drop, partition, sustained power | at most 0.4% | 0.415% VDD, 0.774% VSS at sign-off before the grid change; 0.324% and 0.401% by the flow's estimate after it | Partition sign-off, second and third whole runs; Partition grid and static drop |
 | Static drop, top, estimated power 595 mW | at most 1.2% | 1.45% VDD, 1.39% VSS | Top supply grid and static drop |
 | Current density at 1.25 times power | under 60% of the DC limit | not measured yet | |
 | MBIST on the flat netlist | passes, planted fault fails | passes, `MBIST_FAIL` 0x00008000 with one stuck bit | First netlist checks |
