@@ -111,6 +111,15 @@ named in the last column.
      - 0
      - 61.3% and 54.6%
      - ``ci-first.rst``
+   * - ``tfe_pipe``
+     - final database, new grid
+     - +0.487
+     - 0
+     - +0.096
+     - 5 over adjusted, tracks free
+     - 0
+     - 61.1%
+     - ``pipe-grid.rst``
    * - both
      - testbench
      -
