@@ -34,9 +34,34 @@ signoff_partial() {
   grep -q '"verdict": *"PARTIAL"\|"verdict": *"OPEN"\|"verdict": *"PASS"' "$out/report.json"
 }
 
-step signoff-pipe signoff_partial build/ci/signoff-pipe signoff/tfe_pipe.toml --only lock,design,bench
-step signoff-top signoff_partial build/ci/signoff-top signoff/tfe.toml --only lock,design,bench
-step mutants signoff_partial build/ci/mutants signoff/tfe.toml --only mutants
+# Start a step in the background; finish collects its result
+declare -A started_at pids
+start() {
+  local name=$1
+  shift
+  echo "== $name (in the background): $*"
+  started_at[$name]=$SECONDS
+  "$@" > "$log_dir/$name.log" 2>&1 &
+  pids[$name]=$!
+}
+
+finish() {
+  local name=$1
+  if wait "${pids[$name]}"; then
+    passed=$((passed + 1))
+    echo "   $name passed in $((SECONDS - ${started_at[$name]})) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   $name FAILED in $((SECONDS - ${started_at[$name]})) s, last lines of $log_dir/$name.log:"
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# The testbench checks build the bench on one thread each, so they run beside the flow
+start signoff-pipe signoff_partial build/ci/signoff-pipe signoff/tfe_pipe.toml --only lock,design,bench
+start signoff-top signoff_partial build/ci/signoff-top signoff/tfe.toml --only lock,design,bench
+start mutants signoff_partial build/ci/mutants signoff/tfe.toml --only mutants
 step synth make synth
 step place make place
 step floorplan make check-floorplan
@@ -45,6 +70,9 @@ step early-pipe signoff_partial build/ci/early-pipe signoff/tfe_pipe.toml --earl
 step early-top signoff_partial build/ci/early-top signoff/tfe.toml --early build/tfe/place/tfe.def
 step route make final-pipe final-top
 step netlist make netlist-checks
+finish signoff-pipe
+finish signoff-top
+finish mutants
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
