@@ -147,16 +147,28 @@ the control bar. The five survivors of the first bar:
      - ``rtl/tfe_fill_queue.sv:37`` bit 80 of entry 5's upper neighbour stuck
        at 0
      - A wrong bit in a fill that shifts from entry 6 to 5 of a full fill
-       queue. The full-queue case uses lines whose odd block no texel reads,
-       so a case that reads both blocks after a full queue should catch it.
-       Not written yet.
+       queue. The backpressure run now repeats the full fill queues with
+       probes that straddle both blocks of each line, on lines whose bit 80
+       is set. With the mutant applied by hand the run fails at cycle 4126
+       (pipe 0 probe 492, blue channel of an odd block texel 08 instead of
+       00), so the case kills it. That bench was built as ``make bench``
+       builds it. A build with plain Verilator, as the sign-off command makes
+       it, was not finished, so the next draw must confirm the kill.
    * - 25
      - ``rtl/tfe_front.sv:354`` ``detail_valid`` never reset
-     - A stale probe after ``rst_n`` if the reset lands while that stage
-       holds one. The reset runs do not yet aim the reset at that stage.
+     - The reset_core run now asserts ``rst_n`` while the texel ports are
+       held behind eight-probe requests, so that the stage holds a request,
+       and checks that each pipe returns only the probe of its one request
+       after the release. With the mutant applied by hand the run still
+       passes. While the pipe's reset is asserted ``sequencer_stall`` is
+       cleared and ``measure_valid`` is low, so the first clock edge under
+       reset loads a 0 into ``detail_valid``. The reset synchronizer holds the
+       pipe in reset for at least two edges after ``rst_n`` rises, so that
+       edge always comes, and no test at the ports can tell the mutant apart.
    * - 29
      - ``rtl/tfe_front.sv:629`` the odd beat's ``unit`` register never reset
      - A data register that is written before it is read. Nothing.
 
-The partition's mutation check therefore stays open in the pending list. The
-cases for survivors 20 and 25 are the next tests to write.
+The partition's mutation check therefore stays open in the pending list until
+a new draw confirms the kill of survivor 20. Survivors 8, 13, 25 and 29 are
+not visible at the top's ports.
