@@ -19,6 +19,33 @@ help:
 ci:
 	scripts/ci.sh
 
+# Router markers and slack of both levels' final layouts
+LAYOUT_GATE := scripts/layout_gate.py --level tfe_pipe build/tfe_pipe/final/tfe_pipe.log build/tfe_pipe/eco/tfe_pipe.log \
+  --level tfe build/tfe/final/tfe.log build/tfe/eco/tfe.log
+
+.PHONY: layout-gate layout-gate-test
+layout-gate: final-pipe final-top
+	python3 $(LAYOUT_GATE)
+
+# See the gate fail on a marker, a negative slack and a missing line
+layout-gate-test: final-pipe
+	@mkdir -p build/tests/layout_gate
+	@cd build/tests/layout_gate && \
+	  sed 's/^finish: 0 router markers/finish: 3 router markers/' $(CURDIR)/build/tfe_pipe/final/tfe_pipe.log > markers.log && \
+	  sed '0,/^timing: func_slow setup [0-9.]*/s//timing: func_slow setup -0.012/' $(CURDIR)/build/tfe_pipe/eco/tfe_pipe.log > slack.log && \
+	  grep -v '^finish: .* antenna' $(CURDIR)/build/tfe_pipe/final/tfe_pipe.log > missing.log && \
+	  printf 'tfe_pipe:nothing  none\n' > pending
+	@for case in markers:markers.log:$(CURDIR)/build/tfe_pipe/eco/tfe_pipe.log:'3 router markers' \
+	    slack:$(CURDIR)/build/tfe_pipe/final/tfe_pipe.log:slack.log:'setup -0.012' \
+	    missing:missing.log:$(CURDIR)/build/tfe_pipe/eco/tfe_pipe.log:"no 'antenna violations' line"; do \
+	  IFS=: read -r name final eco expect <<< "$$case"; \
+	  cd build/tests/layout_gate; \
+	  if python3 $(CURDIR)/scripts/layout_gate.py --pending pending --level tfe_pipe $$final $$eco > $$name.out; then \
+	    echo "layout-gate-test: $$name passed the gate"; exit 1; fi; \
+	  grep -q "^FAIL layout: .*$$expect" $$name.out || { echo "layout-gate-test: $$name failed for another reason"; cat $$name.out; exit 1; }; \
+	  echo "layout-gate-test: $$name fails: $$(grep -m1 '^FAIL' $$name.out)"; cd $(CURDIR); \
+	done
+
 # Whole sign-off of both levels, partition first
 .PHONY: signoff
 signoff: final-pipe final-top

@@ -69,6 +69,8 @@ step floorplan-faults make check-floorplan-test
 step early-pipe signoff_partial build/ci/early-pipe signoff/tfe_pipe.toml --early build/tfe_pipe/place/tfe_pipe.def
 step early-top signoff_partial build/ci/early-top signoff/tfe.toml --early build/tfe/place/tfe.def
 step route make final-pipe final-top
+step layout-gate make layout-gate
+step layout-gate-faults make layout-gate-test
 step netlist make netlist-checks
 finish signoff-pipe
 finish signoff-top
