@@ -9,6 +9,8 @@ include tools/tools.mk
 -include tools/netlist.mk
 -include model/model.mk
 -include flow/flow.mk
+-include tools/eqcheck.mk
+-include tools/coverage.mk
 
 .PHONY: help
 help:

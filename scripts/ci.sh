@@ -72,6 +72,8 @@ step route make final-pipe final-top
 step layout-gate make layout-gate
 step layout-gate-faults make layout-gate-test
 step netlist make netlist-checks
+step equivalence make eqcheck
+step equivalence-faults make eqcheck-test
 finish signoff-pipe
 finish signoff-top
 finish mutants
