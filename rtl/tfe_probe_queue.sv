@@ -114,8 +114,16 @@ module tfe_probe_queue
     end
   end
 
-  // Head entry
-  assign head = storage[read_pointer];
+  // Head entry: a mux over the DEPTH entries only, since the pointer's
+  // codes past LAST_ENTRY are never written and must not read past the array
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_BITS'(i)) begin
+        head = storage[i];
+      end
+    end
+  end
   assign head_valid = (count != '0);
   assign head_first = head.first;
   assign head_last = head.last;

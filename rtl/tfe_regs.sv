@@ -91,8 +91,11 @@ module tfe_regs
       ADDRESS_MBIST_CTRL: read_value = {29'd0, done_sync, running_sync, mbist_pending};
       ADDRESS_MBIST_FAIL: read_value = done_sync ? {4'd0, mbist_fail} : 32'd0;
       default: begin
-        if (counter_address) begin
-          read_value = counter_copy[counter_index];
+        // A mux over the 12 counters only: indexes 12 to 15 read zero
+        for (int i = 0; i < 12; i++) begin
+          if (counter_address && (counter_index == 4'(i))) begin
+            read_value = counter_copy[i];
+          end
         end
       end
     endcase
