@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "make bench | model | synth | place | final-pipe | final-top | check-floorplan | netlist-checks | ci | signoff"
+	@echo "make bench | model | synth | place | final-pipe | final-top | check-floorplan | netlist-checks | eqcheck | coverage | utilization | handoff | flat-timing | layout-gate | ci | signoff"
 
 # Integration checks, as CI runs them
 .PHONY: ci
@@ -51,6 +51,14 @@ layout-gate-test: final-pipe
 # Whole sign-off of both levels, partition first
 .PHONY: signoff
 signoff: final-pipe final-top
-	signoff run signoff/tfe_pipe.toml
-	signoff run signoff/tfe.toml
-	$(MAKE) netlist-checks
+	@status=0; \
+	signoff run signoff/tfe_pipe.toml --record || status=1; \
+	signoff run signoff/tfe.toml --record || status=1; \
+	$(MAKE) netlist-checks || status=1; \
+	$(MAKE) utilization || status=1; \
+	$(MAKE) power-checks LEVEL=tfe_pipe || status=1; \
+	$(MAKE) power-checks LEVEL=tfe || status=1; \
+	$(MAKE) flat-timing FLAT_TOP_NETLIST=build/signoff/tfe/layout/final.v FLAT_PIPE_NETLIST=build/signoff/tfe_pipe/layout/final.v \
+	  FLAT_TOP_SPEF_slow=$$(ls build/signoff/tfe/parasitics/*slow*.spef 2>/dev/null) FLAT_TOP_SPEF_fast=$$(ls build/signoff/tfe/parasitics/*fast*.spef 2>/dev/null) \
+	  FLAT_PIPE_SPEF_slow=$$(ls build/signoff/tfe_pipe/parasitics/*slow*.spef 2>/dev/null) FLAT_PIPE_SPEF_fast=$$(ls build/signoff/tfe_pipe/parasitics/*fast*.spef 2>/dev/null) || status=1; \
+	exit $$status

@@ -86,3 +86,5 @@ check-floorplan-test: $(PIPE)/place/tfe_pipe.def
 	done
 
 FORCE:
+include flow/checks.mk
+include flow/handoff.mk

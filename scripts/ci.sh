@@ -62,6 +62,7 @@ finish() {
 start signoff-pipe signoff_partial build/ci/signoff-pipe signoff/tfe_pipe.toml --only lock,design,bench
 start signoff-top signoff_partial build/ci/signoff-top signoff/tfe.toml --only lock,design,bench
 start mutants signoff_partial build/ci/mutants signoff/tfe.toml --only mutants
+start coverage make coverage
 step synth make synth
 step place make place
 step floorplan make check-floorplan
@@ -74,6 +75,10 @@ step layout-gate-faults make layout-gate-test
 step netlist make netlist-checks
 step equivalence make eqcheck
 step equivalence-faults make eqcheck-test
+step utilization make utilization
+step utilization-faults make utilization-test
+finish coverage
+step coverage-faults make coverage-test
 finish signoff-pipe
 finish signoff-top
 finish mutants

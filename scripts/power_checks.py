@@ -1,0 +1,647 @@
+#!/usr/bin/env python3
+# Scaled drop and supply current density
+
+import argparse
+import csv
+import json
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+DROP_LIMIT_PCT = 2.0
+DENSITY_SHARE = 0.6
+POWER_MARGIN = 1.25
+WORST_SHOWN = 3
+BIN_DBU = 20000
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(text):
+    print(text, flush=True)
+
+
+# Sustained power
+# The sign-off power comes from the testbench's workload run: reset, the tag
+# clear, the busy stretch, the drain and the counter reads at the end, unless
+# the configuration gives a window. The sustained run's power is that of the
+# busy stretch alone. It is bounded from above by charging the window's whole
+# energy to its busy cycles, as if the rest drew nothing, so the sign-off power
+# is scaled by the window's cycles over its busy cycles before the 1.25 margin.
+# Busy cycles are the probes checked over the measured rate of probes a cycle.
+def sustained_scale(out):
+    report_path = out / "report.json"
+    if not report_path.is_file():
+        raise CheckError(f"{report_path} is missing, so the sign-off run is not finished")
+    report = json.loads(report_path.read_text())
+    power = report.get("checks", {}).get("power")
+    if not power or power.get("status") != "pass" or "power_mw" not in power.get("figures", {}):
+        raise CheckError(f"{report_path} has no passing power check")
+    say(f"scale: sign-off run of {report.get('name')}, verdict {report.get('verdict')}, power {power['figures']['power_mw']['value']:.1f} mW")
+
+    log = out / "activity" / "run.log"
+    if not log.is_file():
+        raise CheckError(f"{log} is missing, so the workload run's length is unknown")
+    text = log.read_text(errors="replace")
+    summary = re.search(r"^SUMMARY test=workload: (\d+) probes checked.*?, (\d+) cycles, (\d+) failures", text, re.M)
+    rate = re.search(r"^FIGURE probes_per_1000_cycles (\d+)", text, re.M)
+    period = re.search(r"clk period ([0-9.]+) ns", text)
+    if not summary or not rate or not period:
+        raise CheckError(f"{log} has no SUMMARY line of the workload, no probes_per_1000_cycles figure or no clock period")
+    probes, cycles, failures = (int(value) for value in summary.groups())
+    if failures or probes == 0 or int(rate[1]) == 0:
+        raise CheckError(f"the workload run in {log} failed or checked no probe")
+    busy = probes * 1000 / int(rate[1])
+
+    # Narrow to the configured window, if any
+    window = next((match for note in power.get("notes", [])
+                   if (match := re.search(r"activity is counted from ([0-9.e+-]+) to ([0-9.e+-]+) ns", note))), None)
+    if window:
+        cycles = (float(window[2]) - float(window[1])) / float(period[1])
+        busy = min(busy, cycles)
+    ratio = max(1.0, cycles / busy)
+    say(f"scale: workload window of {cycles:.0f} cycles, {busy:.0f} of them busy ({probes} probes at {rate[1]} a 1000 cycles)")
+    say(f"scale: sustained power at most {ratio:.3f} times the sign-off power, so drop and currents are taken at {POWER_MARGIN * ratio:.3f} times")
+    return POWER_MARGIN * ratio
+
+
+# Signoff's solver inputs
+def solver_inputs(out, net):
+    script = out / "ir" / f"{net}.tcl"
+    if not script.is_file():
+        raise CheckError(f"{script} is missing")
+    text = script.read_text(errors="replace")
+    volts = re.search(r'^set ::so::volts "([0-9.eE+-]+)"', text, re.M)
+    watts = re.search(r"^set ::so::watts \[list (.*)\]$", text, re.M)
+    if not volts or not watts:
+        raise CheckError(f"{script} does not set the supply voltage and the instances' power")
+    words = re.findall(r'"((?:[^"\\]|\\.)*)"', watts[1])
+    if len(words) % 2 or not words:
+        raise CheckError(f"{script} gives an odd list of instances and powers")
+    power = {}
+    for name, value in zip(words[::2], words[1::2]):
+        power[re.sub(r"\\(.)", r"\1", name)] = float(value)
+    return float(volts[1]), power
+
+
+def supply_nets(out):
+    nets = sorted(path.name[: -len(".voltage.csv")] for path in (out / "ir").glob("*.voltage.csv"))
+    if not nets:
+        raise CheckError(f"{out / 'ir'} holds no voltage file")
+    return nets
+
+
+# Scaled static drop
+def check_drop(out, scale):
+    failures = 0
+    for net in supply_nets(out):
+        volts, power = solver_inputs(out, net)
+        path = out / "ir" / f"{net}.voltage.csv"
+        with open(path, newline="") as stream:
+            reader = csv.DictReader(stream)
+            missing = {"Instance", "Voltage"} - set(reader.fieldnames or [])
+            if missing:
+                raise CheckError(f"{path} has no column {', '.join(sorted(missing))}")
+            voltages = []
+            for number, row in enumerate(reader, start=2):
+                name = (row["Instance"] or "").replace("\\", "")
+                if name not in power:
+                    continue
+                try:
+                    voltages.append((float(row["Voltage"]), name))
+                except (TypeError, ValueError):
+                    raise CheckError(f"{path} line {number} has no voltage: {row}")
+        if not voltages:
+            raise CheckError(f"{path} gives no voltage for any instance that draws power")
+
+        # Ground nets sit near 0 V and power nets near the supply
+        ground = max(value for value, _ in voltages) < volts / 2
+        worst, where = max((value if ground else volts - value, name) for value, name in voltages)
+        at_one = 100.0 * worst / volts
+        scaled = at_one * scale
+        milliwatts = 1e3 * sum(power.values())
+        say(f"drop: {net} {at_one:.2f}% at 1x, {scaled:.2f}% at {scale:.3f}x, limit {DROP_LIMIT_PCT:g}%"
+            f" ({1e3 * worst:.2f} mV at {where}, {milliwatts:.1f} mW, {volts:g} V)")
+        if scaled > DROP_LIMIT_PCT:
+            say(f"FAIL drop: {net} {scaled:.2f}% is over {DROP_LIMIT_PCT:g}%")
+            failures += 1
+    return failures
+
+
+# Technology LEF limits
+def read_tech(path):
+    layers, order, vias = {}, [], {}
+    block = end = None
+    with open(path) as stream:
+        for line in stream:
+            words = line.split("#", 1)[0].replace(";", " ; ").split()
+            if not words:
+                continue
+
+            # Open and close the top-level blocks
+            if block is None:
+                if words[0] in ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE"):
+                    block, end = (words[0], words[1]), words[1]
+                    if words[0] == "LAYER":
+                        layers[end] = {"type": None, "density": None}
+                    elif words[0] == "VIA":
+                        vias[end] = defaultdict(int)
+                        cut = None
+                elif words[-1] != ";" and words[0] != "END":
+                    block, end = (words[0], None), words[0]
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == end:
+                if block[0] == "LAYER" and layers[end]["type"] in ("ROUTING", "CUT"):
+                    order.append(end)
+                block = end = None
+                continue
+
+            # Read a layer's type and limit, and a via's cuts
+            if block[0] == "LAYER" and words[0] == "TYPE":
+                layers[end]["type"] = words[1]
+            elif block[0] == "LAYER" and words[0] == "DCCURRENTDENSITY":
+                if len(words) < 4 or words[1] != "AVERAGE" or words[3] != ";":
+                    raise CheckError(f"{path}: DCCURRENTDENSITY of {end} is a table, which this check does not read")
+                layers[end]["density"] = float(words[2])
+            elif block[0] == "VIA" and words[0] == "LAYER":
+                cut = words[1]
+            elif block[0] == "VIA" and words[0] == "RECT" and cut is not None:
+                vias[end][cut] += 1
+                vias[end]["box"] = grow(vias[end].get("box"), tuple(float(word) for word in words[1:5]))
+    if not order:
+        raise CheckError(f"{path} defines no routing or cut layer")
+    return layers, order, vias
+
+
+def grow(box, other):
+    if box is None:
+        return other
+    return (min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]), max(box[3], other[3]))
+
+
+# Macros' supply pins
+def read_macros(paths):
+    macros = {}
+    for path in paths:
+        macro = pin = None
+        supply = False
+        with open(path) as stream:
+            for line in stream:
+                words = line.split("#", 1)[0].replace(";", " ; ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    macros[macro] = {"size": None, "pins": defaultdict(list)}
+                elif macro is None:
+                    continue
+                elif words[0] == "SIZE":
+                    macros[macro]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin, supply, layer = words[1], False, None
+                elif words[0] == "USE" and pin is not None:
+                    supply = words[1] in ("POWER", "GROUND")
+                elif words[0] == "LAYER" and pin is not None:
+                    layer = words[1]
+                elif words[0] == "RECT" and pin is not None and supply:
+                    macros[macro]["pins"][pin].append((layer, tuple(float(word) for word in words[1:5])))
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return macros
+
+
+# Layout's supply shapes
+def placed(box, origin, orient, size):
+    width, height = size
+    x0, y0, x1, y1 = box
+    turned = {
+        "N": (x0, y0, x1, y1), "S": (width - x1, height - y1, width - x0, height - y0),
+        "FN": (width - x1, y0, width - x0, y1), "FS": (x0, height - y1, x1, height - y0),
+        "W": (height - y1, x0, height - y0, x1), "E": (y0, width - x1, y1, width - x0),
+        "FW": (y0, x0, y1, x1), "FE": (height - y1, width - x1, height - y0, width - x0),
+    }.get(orient)
+    if turned is None:
+        raise CheckError(f"orientation {orient} is not known")
+    return (turned[0] + origin[0], turned[1] + origin[1], turned[2] + origin[0], turned[3] + origin[1])
+
+
+def transform(box, origin, orient):
+    x0, y0, x1, y1 = box
+    turned = {
+        "N": (x0, y0, x1, y1), "S": (-x1, -y1, -x0, -y0),
+        "FN": (-x1, y0, -x0, y1), "FS": (x0, -y1, x1, -y0),
+        "W": (-y1, x0, -y0, x1), "E": (y0, -x1, y1, -x0),
+        "FW": (y0, x0, y1, x1), "FE": (-y1, -x1, -y0, -x0),
+    }.get(orient)
+    if turned is None:
+        raise CheckError(f"pin orientation {orient} is not known")
+    return (turned[0] + origin[0], turned[1] + origin[1], turned[2] + origin[0], turned[3] + origin[1])
+
+
+def read_layout(path, nets, tech, macros):
+    layers, _, lef_vias = tech
+    units, def_vias = None, {}
+    wires = {net: [] for net in nets}
+    vias = {net: [] for net in nets}
+    instances, joined = [], {}
+    section, statement = None, []
+
+    def finish(words):
+        if section == "VIAS":
+            read_via(words)
+        elif section == "PINS":
+            read_pin(words)
+        elif section == "SPECIALNETS":
+            read_special(words)
+        elif section == "COMPONENTS" and len(words) > 2 and words[2] in macros:
+            read_instance(words)
+
+    def read_instance(words):
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                instances.append((words[1], words[2], (int(words[index + 2]), int(words[index + 3])), words[index + 5]))
+
+    def read_via(words):
+        name, cuts, box = words[1], {}, None
+        if "LAYERS" in words:
+            if "ORIGIN" in words or "OFFSET" in words or "PATTERN" in words:
+                raise CheckError(f"{path}: via {name} has an origin, offset or pattern, which this check does not read")
+            cut = words[words.index("LAYERS") + 2]
+            rows, columns = 1, 1
+            if "ROWCOL" in words:
+                rows, columns = int(words[words.index("ROWCOL") + 1]), int(words[words.index("ROWCOL") + 2])
+            cuts = {cut: rows * columns}
+            size, spacing, enclosure = (words.index(key) + 1 for key in ("CUTSIZE", "CUTSPACING", "ENCLOSURE"))
+            width = columns * int(words[size]) + (columns - 1) * int(words[spacing])
+            height = rows * int(words[size + 1]) + (rows - 1) * int(words[spacing + 1])
+            across = max(int(words[enclosure]), int(words[enclosure + 2])) + width / 2
+            along = max(int(words[enclosure + 1]), int(words[enclosure + 3])) + height / 2
+            box = (-across, -along, across, along)
+        else:
+            cuts = defaultdict(int)
+            for index, word in enumerate(words):
+                if word in ("RECT", "POLYGON") and words[index + 1] in layers:
+                    numbers = [int(value) for value in words[index + 2:index + 10] if re.fullmatch(r"-?\d+", value)][:4]
+                    box = grow(box, tuple(numbers))
+                    if layers[words[index + 1]]["type"] == "CUT":
+                        cuts[words[index + 1]] += 1
+        if not cuts or box is None:
+            raise CheckError(f"{path}: via {name} has no cut that this check can read")
+        def_vias[name] = (dict(cuts), box)
+
+    def read_pin(words):
+        if "NET" not in words or words[words.index("NET") + 1] not in nets:
+            return
+        net = words[words.index("NET") + 1]
+        boxes = []
+        index = 0
+        while index < len(words):
+            if words[index] == "LAYER":
+                layer = words[index + 1]
+                numbers = [int(word) for word in words[index + 2:index + 12] if re.fullmatch(r"-?\d+", word)][:4]
+                boxes.append((layer, tuple(numbers)))
+            elif words[index] in ("PLACED", "FIXED", "COVER"):
+                origin = (int(words[index + 2]), int(words[index + 3]))
+                orient = words[index + 5]
+                for layer, box in boxes:
+                    wires[net].append((layer, transform(box, origin, orient), None))
+                boxes = []
+            index += 1
+
+    def read_special(words):
+        net = words[1]
+        for index, word in enumerate(words[:words.index("+")] if "+" in words else words):
+            if word == "(" and words[index + 1] == "*":
+                joined[words[index + 2]] = net
+        if net not in nets:
+            return
+        index = 0
+        while index < len(words):
+            if words[index] in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 2 < len(words) and words[index + 1] in layers:
+                layer, width = words[index + 1], int(words[index + 2])
+                index += 3
+                points, last = [], None
+                while index < len(words) and words[index] not in ("NEW", ";") and not (words[index] == "+" and points):
+                    if words[index] == "(":
+                        close = words.index(")", index)
+                        coordinates = words[index + 1:close]
+                        x = last[0] if coordinates[0] == "*" else int(coordinates[0])
+                        y = last[1] if coordinates[1] == "*" else int(coordinates[1])
+                        last = (x, y)
+                        points.append(last)
+                        index = close + 1
+                    elif words[index] == "+":
+                        index += 3 if words[index + 1] == "SHAPE" else 2
+                    elif words[index] in def_vias or words[index] in lef_vias:
+                        name = words[index]
+                        if name in def_vias:
+                            cuts, box = def_vias[name]
+                        else:
+                            cuts = {layer: count for layer, count in lef_vias[name].items() if layers.get(layer, {}).get("type") == "CUT"}
+                            box = tuple(round(value * units) for value in lef_vias[name]["box"])
+                        box = (last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3])
+                        for cut, count in cuts.items():
+                            vias[net].append((cut, last, box, count))
+                        index += 1
+                    else:
+                        index += 1
+                for start, end in zip(points, points[1:]):
+                    half = width // 2
+                    box = (min(start[0], end[0]) - half, min(start[1], end[1]) - half,
+                           max(start[0], end[0]) + half, max(start[1], end[1]) + half)
+                    wires[net].append((layer, box, width))
+            elif words[index] == "RECT" and words[index + 1] in layers:
+                numbers = [int(word) for word in words[index + 2:index + 10] if re.fullmatch(r"-?\d+", word)][:4]
+                wires[net].append((words[index + 1], tuple(numbers), None))
+                index += 2
+            else:
+                index += 1
+
+    with open(path) as stream:
+        for line in stream:
+            if section is None:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "UNITS":
+                    units = int(words[3])
+                elif words[0] in ("VIAS", "PINS", "SPECIALNETS", "COMPONENTS"):
+                    section = words[0]
+                continue
+            if line.startswith("END " + section):
+                section = None
+                continue
+            words = line.replace("(", " ( ").replace(")", " ) ").replace(";", " ; ").split()
+            if words and words[0] == "-" and statement:
+                raise CheckError(f"{path}: a statement in {section} has no end")
+            statement.extend(words)
+            if words and words[-1] == ";":
+                finish(statement)
+                statement = []
+    if units is None:
+        raise CheckError(f"{path} has no UNITS")
+
+    # Add the macros' supply pins as the solver sees them
+    for name, master, origin, orient in instances:
+        size = tuple(round(value * units) for value in macros[master]["size"])
+        for pin, shapes in macros[master]["pins"].items():
+            if pin not in joined:
+                raise CheckError(f"{path}: pin {pin} of {name} is on no supply net")
+            if joined[pin] not in nets:
+                continue
+            for layer, box in shapes:
+                box = tuple(round(value * units) for value in box)
+                wires[joined[pin]].append((layer, placed(box, origin, orient, size), None))
+    for net in nets:
+        if not wires[net]:
+            raise CheckError(f"{path} has no supply wiring of {net}")
+    say(f"density: {path} read, with {len(instances)} macros")
+    return units, wires, vias
+
+
+# Width and cut lookups
+class Shapes:
+    def __init__(self, wires, vias):
+        self.bins = defaultdict(list)
+        for layer, box, width in wires:
+            for column in range(box[0] // BIN_DBU, box[2] // BIN_DBU + 1):
+                for row in range(box[1] // BIN_DBU, box[3] // BIN_DBU + 1):
+                    self.bins[layer, column, row].append((box, width))
+        for cut, point, box, count in vias:
+            for column in range(int(box[0]) // BIN_DBU, int(box[2]) // BIN_DBU + 1):
+                for row in range(int(box[1]) // BIN_DBU, int(box[3]) // BIN_DBU + 1):
+                    self.bins[cut, column, row].append((box, point, count))
+
+    def width(self, layer, start, end):
+        found = []
+        for box, width in self.bins.get((layer, start[0] // BIN_DBU, start[1] // BIN_DBU), []):
+            if all(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in (start, end)):
+                if width is None:
+                    across_x = box[2] - box[0]
+                    across_y = box[3] - box[1]
+                    if start[1] == end[1] and start[0] != end[0]:
+                        width = across_y
+                    elif start[0] == end[0] and start[1] != end[1]:
+                        width = across_x
+                    else:
+                        width = min(across_x, across_y)
+                found.append(width)
+        return min(found) if found else None
+
+    def cuts(self, layer, start, end):
+        # Take the via nearest to the lower node that holds both nodes, and
+        # every via placed exactly there too
+        found = []
+        for box, point, count in self.bins.get((layer, start[0] // BIN_DBU, start[1] // BIN_DBU), []):
+            if all(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in (start, end)):
+                found.append((math.dist(point, start), point, count))
+        if not found:
+            return None
+        nearest = min(found)[1]
+        return sum(count for _, point, count in found if point == nearest)
+
+
+# Current density against the derated limit
+def check_density(out, layout_path, tech_path, macro_paths, scale):
+    tech = read_tech(tech_path)
+    layers, order, _ = tech
+    nets = supply_nets(out)
+    units, wires, vias = read_layout(layout_path, nets, tech, read_macros(macro_paths))
+    say(f"density: {sum(map(len, wires.values()))} supply shapes and {sum(map(len, vias.values()))} vias of {', '.join(nets)}")
+    columns = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+               "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+    failures = 0
+    for net in nets:
+        path = out / "ir" / f"{net}.current.csv"
+        if not path.is_file():
+            raise CheckError(f"{path} is missing")
+        shapes = Shapes(wires[net], vias[net])
+        uses = defaultdict(list)
+        over = defaultdict(int)
+        unknown, unmatched, rows = [], [], 0
+        with open(path, newline="") as stream:
+            reader = csv.reader(stream)
+            header = [word.strip() for word in next(reader, [])]
+            if missing := [column for column in columns if column not in header]:
+                raise CheckError(f"{path} has no column {', '.join(missing)}")
+            position = [header.index(column) for column in columns]
+            for number, row in enumerate(reader, start=2):
+                try:
+                    lower, x0, y0, upper, x1, y1, amperes = (row[index] for index in position)
+                    start = (round(float(x0) * units), round(float(y0) * units))
+                    end = (round(float(x1) * units), round(float(y1) * units))
+                    amperes = abs(float(amperes))
+                except (IndexError, ValueError):
+                    raise CheckError(f"{path} line {number} does not parse: {','.join(row)}")
+                if not math.isfinite(amperes):
+                    raise CheckError(f"{path} line {number} has a current of {amperes}")
+                rows += 1
+                if lower not in order or upper not in order or layers[lower]["type"] != "ROUTING" or layers[upper]["type"] != "ROUTING":
+                    unknown.append(f"line {number}: {lower} to {upper}")
+                    continue
+
+                # Limit of the wire or of the via's cuts
+                if lower == upper:
+                    layer = lower
+                    width = shapes.width(layer, start, end)
+                    if width is None:
+                        unmatched.append(f"line {number}: {layer} ({x0}, {y0}) to ({x1}, {y1})")
+                        continue
+                    size = f"{width / units:g} um"
+                    limit = layers[layer]["density"] and layers[layer]["density"] * 1e-3 * width / units
+                else:
+                    low, high = sorted((order.index(lower), order.index(upper)))
+                    between = [name for name in order[low + 1:high] if layers[name]["type"] == "CUT"]
+                    if len(between) != 1:
+                        unknown.append(f"line {number}: {lower} to {upper} is no single via")
+                        continue
+                    layer = between[0]
+                    cuts = shapes.cuts(layer, start, end)
+                    if not cuts:
+                        unmatched.append(f"line {number}: {layer} at ({x0}, {y0})")
+                        continue
+                    size = f"{cuts} cuts"
+                    limit = layers[layer]["density"] and layers[layer]["density"] * 1e-3 * cuts
+                if not limit:
+                    unknown.append(f"line {number}: {layer} has no DCCURRENTDENSITY")
+                    continue
+                use = 100.0 * amperes * scale / (DENSITY_SHARE * limit)
+                uses[layer].append((use, amperes, size, f"({x0}, {y0})" + ("" if start == end else f" to ({x1}, {y1})")))
+                if use > 100.0:
+                    over[layer] += 1
+        if rows == 0:
+            raise CheckError(f"{path} holds no segment")
+
+        # Report each layer, worst first
+        say(f"density: {net} {rows} segments and vias, at {scale:.3f}x against {100 * DENSITY_SHARE:g}% of the limit")
+        for layer in sorted(uses, key=order.index):
+            worst = sorted(uses[layer], reverse=True)[:WORST_SHOWN]
+            shown = "; ".join(f"{use:.1f}% {1e3 * amperes:.3g} mA {size} at {where}" for use, amperes, size, where in worst)
+            say(f"density: {net} {layer} {len(uses[layer])} rows, {over[layer]} over the bar, worst {shown}")
+            if over[layer]:
+                say(f"FAIL density: {net} {layer} has {over[layer]} rows over {100 * DENSITY_SHARE:g}% of its limit")
+                failures += 1
+        if unknown:
+            say(f"FAIL density: {net} has {len(unknown)} rows of unknown layers, first {unknown[0]}")
+            failures += 1
+        if unmatched:
+            say(f"FAIL density: {net} has {len(unmatched)} rows with no supply shape in the layout, first {unmatched[0]}")
+            failures += 1
+    return failures
+
+
+# Bad copies of the inputs, for the checks' own tests
+def plant(fault, out, target, layout, count):
+    if fault == "cells":
+        return plant_cells(layout, target, count)
+    target.mkdir(parents=True, exist_ok=True)
+    for name in ("activity", "layout", "report.json"):
+        link = target / name
+        if not link.exists():
+            link.symlink_to((out / name).resolve())
+    (target / "ir").mkdir(exist_ok=True)
+    for path in (out / "ir").iterdir():
+        copy = target / "ir" / path.name
+        if copy.is_symlink() or copy.exists():
+            copy.unlink()
+        copy.symlink_to(path.resolve())
+    net = supply_nets(out)[0]
+    if fault == "drop":
+        source = out / "ir" / f"{net}.voltage.csv"
+    else:
+        source = out / "ir" / f"{net}.current.csv"
+    lines = source.read_text().splitlines(keepends=True)
+    if len(lines) < 3:
+        raise CheckError(f"{source} is too short to plant {fault} in")
+    header = lines[0].strip().split(",")
+    copy = target / "ir" / source.name
+    copy.unlink()
+
+    # Change one row, or cut the file inside a row
+    if fault == "drop":
+        column = header.index("Voltage")
+        ground = all(abs(float(line.split(",")[column])) < 0.1 for line in lines[1:50])
+        shift = 0.05 if ground else -0.05
+        changed = []
+        for line in lines[1:]:
+            cells = line.rstrip("\n").split(",")
+            cells[column] = f"{float(cells[column]) + shift:.6f}"
+            changed.append(",".join(cells) + "\n")
+        lines[1:] = changed
+        what = f"every voltage of {net} moved {1e3 * shift:+.0f} mV"
+    elif fault == "via":
+        row = next(index for index, line in enumerate(lines[1:], start=1) if line.split(",")[0] != line.split(",")[3])
+        cells = lines[row].rstrip("\n").split(",")
+        cells[header.index("Current")] = "1.0"
+        lines[row] = ",".join(cells) + "\n"
+        what = f"line {row + 1}, a via from {cells[0]} to {cells[3]}, at 1 A"
+    elif fault == "layer":
+        cells = lines[1].rstrip("\n").split(",")
+        cells[0] = cells[3] = "Metal9"
+        lines[1] = ",".join(cells) + "\n"
+        what = "line 2 on Metal9"
+    elif fault == "truncate":
+        keep = len(lines) // 2
+        lines = lines[:keep] + [lines[keep][: len(lines[keep]) // 3]]
+        what = f"cut inside line {keep + 1}"
+    else:
+        raise CheckError(f"no fault named {fault}")
+    copy.write_text("".join(lines))
+    say(f"plant: {fault} in {copy}, {what}")
+    return 0
+
+
+def plant_cells(layout, target, count):
+    text = layout.read_text()
+    match = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    row = re.search(r"^ROW \S+ \S+ (-?\d+) (-?\d+) ", text, re.M)
+    if not match or not row:
+        raise CheckError(f"{layout} has no COMPONENTS or no ROW")
+    added = "".join(f"    - planted_{index} sg13g2_dfrbp_2 + PLACED ( {row[1]} {row[2]} ) N ;\n" for index in range(count))
+    start, end = match.span()
+    target.parent.mkdir(parents=True, exist_ok=True)
+    target.write_text(text[:start] + f"COMPONENTS {int(match[1]) + count} ;\n" + added + text[end:])
+    say(f"plant: {count} sg13g2_dfrbp_2 added to {target}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Scaled static drop and supply current density of a signed-off level")
+    parser.add_argument("check", choices=["drop", "density", "all", "plant"])
+    parser.add_argument("--fault", choices=["drop", "via", "layer", "truncate", "cells"], help="what plant puts into the copy")
+    parser.add_argument("--to", type=Path, help="where plant writes the copy")
+    parser.add_argument("--count", type=int, default=10000, help="cells that plant adds to a layout")
+    parser.add_argument("--out", type=Path, help="the level's sign-off output folder")
+    parser.add_argument("--def", dest="layout", type=Path, help="layout that the drop was computed on (default OUT/layout/final.def)")
+    parser.add_argument("--lef", type=Path, help="technology LEF")
+    parser.add_argument("--macro-lef", type=Path, action="append", default=[], help="LEF of a macro whose supply pins the solver reads")
+    arguments = parser.parse_args()
+
+    failures = 0
+    try:
+        if arguments.check == "plant":
+            return plant(arguments.fault, arguments.out, arguments.to, arguments.layout, arguments.count)
+        if arguments.out is None:
+            raise CheckError("no --out folder given")
+        scale = sustained_scale(arguments.out)
+        if arguments.check in ("drop", "all"):
+            failures += check_drop(arguments.out, scale)
+        if arguments.check in ("density", "all"):
+            if arguments.lef is None:
+                raise CheckError("density needs --lef")
+            failures += check_density(arguments.out, arguments.layout or arguments.out / "layout" / "final.def", arguments.lef, arguments.macro_lef, scale)
+    except (CheckError, OSError) as error:
+        say(f"FAIL {arguments.check}: cannot run: {error}")
+        return 1
+    say(f"power_checks: {arguments.check} on {arguments.out}, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
