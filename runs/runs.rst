@@ -93,6 +93,15 @@ named in the last column.
      - 40
      - 63.0%
      - ``pipe-signoff-second.rst``
+   * - ``tfe_pipe``
+     - whole sign-off
+     - +0.132
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 63.2%
+     - ``pipe-signoff-fourth.rst``
    * - ``tfe``
      - final database
      - +0.098

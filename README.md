@@ -10,7 +10,9 @@ fill to each pipe in that pipe's own miss order. The design is built on the
 IHP SG13G2 PDK at 150 MHz as one hardened pipe partition, `tfe_pipe`, placed
 four times around the top level `tfe`.
 
-![Placed top level](doc/images/tfe.png)
+![Routed top level](doc/images/tfe.png)
+
+![Routed partition](doc/images/tfe_pipe.png)
 
 The documents are in `doc/`: the plan with its floorplan, clocking, power and
 budgets, the interface specification of every port and register, the
@@ -23,18 +25,17 @@ and the last column below gives the record's title.
 Neither level is signed off. Both levels run from RTL to a routed database
 and GDS at full size in CI, with no router violation, and the testbench
 passes at both levels with the mutation check. The partition's last whole
-sign-off run (Partition sign-off, second and third whole runs) passed 24 checks, among them
-equivalence, crossings, routing, antennas, DRC, LVS, slack and clocks, on a
-netlist one RTL change older than the current one. What is open stands in
-`signoff/pending`, each row with its figure and cause. The main open items:
+sign-off run (Partition sign-off, fourth whole run) failed only on pending
+rows under which nothing failed any more; those rows are removed, and the run
+has not been repeated. The top has had no whole sign-off run. What is open
+stands in `signoff/pending`, each row with its figure and cause. The main open
+items:
 
-* the static drop is over its share at both levels: the partition's 0.77%
-  against 0.4% at its last sign-off run (0.40% by the flow's estimate since
-  the grid change) and the top's 1.45% against 1.2% (estimate);
-* the partition's gate-level simulation, RTL check and mutation bar, and the
-  top's whole sign-off run, which has not been made;
-* the current-density, flat-timing and hand-off scripts, coverage and the
-  equivalence check in CI.
+* the top's whole sign-off run, and with it the top's static drop, which the
+  flow estimates at 1.45% against 1.2%;
+* the partition's utilization, 63.2% against 62%;
+* the power checks (scaled drop and current density), which have not run
+  against a sign-off output yet.
 
 RTL is not frozen. The figures below come from the commit that this README
 was last written with, through the runs that each row names.
@@ -49,20 +50,21 @@ was last written with, through the runs that each row names.
 | Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 26,780 | First run of CI from a clean clone |
 | Placed setup slack, `func` and `mbist`, slow corner | at least -0.33 ns | +0.122 ns partition, +0.376 ns top | First run of CI from a clean clone |
 | Routed setup and hold slack, flow's extraction | 0 ns | partition +0.31 / +0.08 ns, top +0.005 / +0.057 ns | First run of CI from a clean clone |
-| Sign-off setup and hold slack, partition | 0 ns | +0.140 / +0.087 ns (32-entry queue) | Partition sign-off, second and third whole runs |
-| Utilization | 62% | 61.3% partition, 54.6% top | First run of CI from a clean clone |
+| Sign-off setup and hold slack, partition | 0 ns | +0.132 / +0.094 ns | Partition sign-off, fourth whole run |
+| RTL line and branch coverage | 90% | 99.6% lines, 99.0% branches | `make coverage` at this commit |
+| Utilization, final layouts | 62% | 63.2% partition (open), 49.7% top | Partition sign-off, fourth whole run |
 | Channels between rows | at most 30 um | 28.6 um and less | First run of CI from a clean clone |
 | Clock insertion, flat, slow corner | at most 5.1 ns | 2.67 ns | First run of CI from a clean clone |
 | Clock skew, flat, slow corner | at most 0.6 ns | 0.33 ns (0.56 ns with 5% derates) | First run of CI from a clean clone |
 | Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | First testbench runs |
 | Hit latency, first probe | at most 18 cycles | 17 | First testbench runs |
-| Static drop, partition, sustained power | at most 0.4% | 0.415% VDD, 0.774% VSS at sign-off before the grid change; 0.324% and 0.401% by the flow's estimate after it | Partition sign-off, second and third whole runs; Partition grid and static drop |
+| Static drop, partition, sustained power | at most 0.4% | 0.084% VDD, 0.117% VSS | Partition sign-off, fourth whole run |
 | Static drop, top, estimated power 595 mW | at most 1.2% | 1.45% VDD, 1.39% VSS | Top supply grid and static drop |
 | Current density at 1.25 times power | under 60% of the DC limit | not measured yet | |
 | MBIST on the flat netlist | passes, planted fault fails | passes, `MBIST_FAIL` 0x00008000 with one stuck bit | First netlist checks |
 | Scan chains | 8 per pipe, 8 in the strip | 40 chains, 52,199 flops, each shifts its pattern | First netlist checks |
 | Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | both bars passed; four of five survivors killed since | First mutation run |
-| Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 83.3% of 30 (open), control bar passed | First mutation run |
+| Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 86.7% of 30, 80% of 20 | Partition sign-off, fourth whole run |
 | Protocol models | pass within 5 minutes each | 87 s and 81 s, six planted faults found | Uklune-TFE protocol models, last run |
 
 The partition's routed hold figure is past the flow's own hold margin of
