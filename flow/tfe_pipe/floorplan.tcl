@@ -73,12 +73,14 @@ set macro_height [ord::dbu_to_microns [[[lindex [dict get $rows even] 0] getMast
 set core_width [expr {ceil(($west_zone + $row_length + $east_zone) / $site_width) * $site_width}]
 
 # Size the height for the placed figure, not the netlist's
-# Placement repair grew the cells by 5.6% on this netlist, and the tree and
-# hold repair add about two points more, so the core is sized for 8% more
-# cell area than the swapped netlist has. The band between the macro rows
-# carries the tag, data and decode logic, so it never gets narrower than
-# 100 um even for a small netlist.
-set repair_growth 0.08
+# On the partition's fourth sign-off layout, placement, tree, hold and ECO
+# repair grew the cells by 10.9% over the scan-swapped netlist, and the core
+# sized for 8% more came out at 63.2% against the 62% that the
+# specification allows. The core is now sized for 12% more cell area than
+# the swapped netlist has. The band between the macro rows carries the tag,
+# data and decode logic, so it never gets narrower than 100 um even for a
+# small netlist.
+set repair_growth 0.12
 set placed_area [expr {$cell_area * (1.0 + $repair_growth) + $macro_area}]
 set needed_height [expr {$placed_area / ($utilization * $core_width)}]
 set least_height [expr {2 * $macro_height + 100.0}]
