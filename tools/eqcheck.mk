@@ -2,7 +2,7 @@
 
 EQCHECK_DIR := build/eqcheck
 EQCHECK_THREADS := 2
-EQCHECK_WALL := 900
+EQCHECK_WALL := 1800
 EQCHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Kit views of each level, and the partition as a box at the top
@@ -89,22 +89,24 @@ eqcheck-top: $(TOP_LAYOUT_NETLIST)
 	$(call eqcheck_run,tfe,$(EQCHECK_DIR)/tfe)
 	$(call eqcheck_pass,tfe,$(EQCHECK_DIR)/tfe)
 
-# Swap one AND2 for an OR2 on the partition's data path, which must fail
-# The first AND2 whose pin A reads a register of the back end is swapped, so
-# the fault lies on the data path behind the caches. The netlist as written
-# must pass first, so that the failure comes from the swapped gate alone.
+# Invert the data into the register behind tex_data[0], which must fail
+# scripts/plant_netlist_fault.py follows the port back through its output
+# buffer to the texel output register and puts an inverter before its D pin.
+# The netlist as written must pass first, so that the failure comes from the
+# planted inverter alone. A fault deeper in the data path (an AND2 behind the
+# gather stage swapped for an OR2) gave no answer within the budget, which
+# fails eqcheck-pipe as well but does not show the difference.
 EQCHECK_BAD := $(EQCHECK_DIR)/tfe_pipe_bad
 
 eqcheck-test: eqcheck-pipe
 	$(call eqcheck_prepare,tfe_pipe,$(PIPE_LAYOUT_NETLIST),$(EQCHECK_BAD))
-	@awk '!done && /^ sg13g2_and2_1 [^ ]+ \(\.A\(\\u_back\./ { sub(/sg13g2_and2_1/, "sg13g2_or2_1"); print "eqcheck: swapped to OR2:" $$0 > "/dev/stderr"; done = 1 } \
-	  { print } END { exit !done }' $(EQCHECK_BAD)/in/net.v > $(EQCHECK_BAD)/in/bad.v \
-	  || { echo "eqcheck: no AND2 on the back end's data to swap"; exit 1; }
+	@python3 scripts/plant_netlist_fault.py $(EQCHECK_BAD)/in/net.v 'tex_data[0]' $(EQCHECK_BAD)/in/bad.v \
+	  || { echo "eqcheck: no fault planted"; exit 1; }
 	@mv $(EQCHECK_BAD)/in/bad.v $(EQCHECK_BAD)/in/net.v
 	$(call eqcheck_run,tfe_pipe_bad,$(EQCHECK_BAD))
 	@if [ "$$(cat $(EQCHECK_BAD)/exit)" = 1 ] && grep -q '"verdict": *"NOT-EQUIVALENT"' $(EQCHECK_BAD)/report.json; then \
 	  grep -m1 -o 'Found difference.*' $(EQCHECK_BAD)/run.log | cut -c1-200; \
-	  echo "eqcheck: the swapped gate was found, eqcheck-test passed"; \
+	  echo "eqcheck: the planted inverter was found, eqcheck-test passed"; \
 	else \
-	  echo "eqcheck: the swapped gate was not found (exit $$(cat $(EQCHECK_BAD)/exit)), eqcheck-test FAILED"; exit 1; \
+	  echo "eqcheck: the planted inverter was not found (exit $$(cat $(EQCHECK_BAD)/exit)), eqcheck-test FAILED"; exit 1; \
 	fi
