@@ -5,10 +5,10 @@ LEVEL ?= tfe_pipe
 OUT ?= build/signoff/$(LEVEL)
 POWER_CHECKS := $(PYTHON) scripts/power_checks.py
 
-# Macros whose supply pins the drop solver reads at each level
+# Cells and macros whose supply pins the drop solver reads at each level
 MACRO_LEFS_tfe_pipe := $(SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 MACRO_LEFS_tfe := $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PIPE)/abstract/tfe_pipe.lef
-DENSITY_ARGS = --lef $(KIT_LEF)/sg13g2_tech.lef $(addprefix --macro-lef ,$(MACRO_LEFS_$(LEVEL)))
+DENSITY_ARGS = --lef $(KIT_LEF)/sg13g2_tech.lef $(addprefix --macro-lef ,$(KIT_LEF)/sg13g2_stdcell.lef $(MACRO_LEFS_$(LEVEL)))
 
 .PHONY: power-checks utilization power-checks-test utilization-test
 

@@ -147,7 +147,7 @@ def read_tech(path):
                 if words[0] in ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE"):
                     block, end = (words[0], words[1]), words[1]
                     if words[0] == "LAYER":
-                        layers[end] = {"type": None, "density": None}
+                        layers[end] = {"type": None, "density": None, "width": None}
                     elif words[0] == "VIA":
                         vias[end] = defaultdict(int)
                         cut = None
@@ -163,6 +163,8 @@ def read_tech(path):
             # Read a layer's type and limit, and a via's cuts
             if block[0] == "LAYER" and words[0] == "TYPE":
                 layers[end]["type"] = words[1]
+            elif block[0] == "LAYER" and words[0] == "WIDTH" and len(words) == 3 and words[2] == ";":
+                layers[end]["width"] = float(words[1])
             elif block[0] == "LAYER" and words[0] == "DCCURRENTDENSITY":
                 if len(words) < 4 or words[1] != "AVERAGE" or words[3] != ";":
                     raise CheckError(f"{path}: DCCURRENTDENSITY of {end} is a table, which this check does not read")
@@ -401,7 +403,7 @@ def read_layout(path, nets, tech, macros):
     for net in nets:
         if not wires[net]:
             raise CheckError(f"{path} has no supply wiring of {net}")
-    say(f"density: {path} read, with {len(instances)} macros")
+    say(f"density: {path} read, with {len(instances)} cells and macros")
     return units, wires, vias
 
 
@@ -436,11 +438,22 @@ class Shapes:
 
     def cuts(self, layer, start, end):
         # Take the via nearest to the lower node that holds both nodes, and
-        # every via placed exactly there too
-        found = []
-        for box, point, count in self.bins.get((layer, start[0] // BIN_DBU, start[1] // BIN_DBU), []):
-            if all(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in (start, end)):
-                found.append((math.dist(point, start), point, count))
+        # every via placed exactly there too. The solver may also join a via
+        # to a node of the upper layer beyond the via's own box, so where no
+        # via holds both nodes, the via that holds one of them is taken.
+        found, either, seen = [], [], set()
+        for node in (start, end):
+            for entry in self.bins.get((layer, node[0] // BIN_DBU, node[1] // BIN_DBU), []):
+                if id(entry) in seen:
+                    continue
+                seen.add(id(entry))
+                box, point, count = entry
+                inside = [box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in (start, end)]
+                if all(inside):
+                    found.append((math.dist(point, start), point, count))
+                elif any(inside):
+                    either.append((min(math.dist(point, start), math.dist(point, end)), point, count))
+        found = found or either
         if not found:
             return None
         nearest = min(found)[1]
@@ -448,6 +461,13 @@ class Shapes:
 
 
 # Current density against the derated limit
+# A wire segment takes the width of the supply shape that holds both its
+# nodes, and a via the cuts placed there. The solver also ties each cell's
+# and macro's supply pins, and the metal of each via's landing pads, into the
+# grid. Those pieces are not in the layout's supply wiring, so a segment that
+# no supply shape holds is judged at the least width that its layer allows,
+# and a via with no cut found as a single cut: both are the worst that such a
+# piece can be. Their count is printed for each layer.
 def check_density(out, layout_path, tech_path, macro_paths, scale):
     tech = read_tech(tech_path)
     layers, order, _ = tech
@@ -464,6 +484,7 @@ def check_density(out, layout_path, tech_path, macro_paths, scale):
         shapes = Shapes(wires[net], vias[net])
         uses = defaultdict(list)
         over = defaultdict(int)
+        off_grid = defaultdict(int)
         unknown, unmatched, rows = [], [], 0
         with open(path, newline="") as stream:
             reader = csv.reader(stream)
@@ -490,10 +511,17 @@ def check_density(out, layout_path, tech_path, macro_paths, scale):
                 if lower == upper:
                     layer = lower
                     width = shapes.width(layer, start, end)
+                    size = ""
                     if width is None:
-                        unmatched.append(f"line {number}: {layer} ({x0}, {y0}) to ({x1}, {y1})")
-                        continue
-                    size = f"{width / units:g} um"
+                        # A cell's or a via's own pin: judged at the
+                        # narrowest wire that the layer allows
+                        if not layers[layer]["width"]:
+                            unmatched.append(f"line {number}: {layer} ({x0}, {y0}) to ({x1}, {y1}), and the layer has no WIDTH")
+                            continue
+                        width = round(layers[layer]["width"] * units)
+                        off_grid[layer] += 1
+                        size = " at the least width"
+                    size = f"{width / units:g} um" + size
                     limit = layers[layer]["density"] and layers[layer]["density"] * 1e-3 * width / units
                 else:
                     low, high = sorted((order.index(lower), order.index(upper)))
@@ -503,10 +531,12 @@ def check_density(out, layout_path, tech_path, macro_paths, scale):
                         continue
                     layer = between[0]
                     cuts = shapes.cuts(layer, start, end)
-                    if not cuts:
-                        unmatched.append(f"line {number}: {layer} at ({x0}, {y0})")
-                        continue
                     size = f"{cuts} cuts"
+                    if not cuts:
+                        # A via inside a cell or a macro: judged as one cut
+                        cuts = 1
+                        off_grid[layer] += 1
+                        size = "1 cut, taken for a via off the grid"
                     limit = layers[layer]["density"] and layers[layer]["density"] * 1e-3 * cuts
                 if not limit:
                     unknown.append(f"line {number}: {layer} has no DCCURRENTDENSITY")
@@ -523,7 +553,7 @@ def check_density(out, layout_path, tech_path, macro_paths, scale):
         for layer in sorted(uses, key=order.index):
             worst = sorted(uses[layer], reverse=True)[:WORST_SHOWN]
             shown = "; ".join(f"{use:.1f}% {1e3 * amperes:.3g} mA {size} at {where}" for use, amperes, size, where in worst)
-            say(f"density: {net} {layer} {len(uses[layer])} rows, {over[layer]} over the bar, worst {shown}")
+            say(f"density: {net} {layer} {len(uses[layer])} rows, {off_grid[layer]} of them off the grid's shapes, {over[layer]} over the bar, worst {shown}")
             if over[layer]:
                 say(f"FAIL density: {net} {layer} has {over[layer]} rows over {100 * DENSITY_SHARE:g}% of its limit")
                 failures += 1
