@@ -52,7 +52,13 @@ $(NETLIST_DIR)/tfe_pipe/%.v: netlist-force
 $(NETLIST_DIR)/tfe/%.v: netlist-force
 	$(call write_layout_netlist,build/tfe/$*/tfe.odb)
 
-NETLIST_ENV := CELL_MODELS='$(NETLIST_MODELS)' NETLIST_SIM='$(NETLIST_SIM)' \
+# MBIST reads the macros through the testbench's models, as sign-off's bench
+# does, so that a fault planted in those models reaches the netlist run too.
+# The scan and reset checks keep the kit's macro models.
+MBIST_MODELS := $(NETLIST_DIR)/models/sg13g2_stdcell.v $(NETLIST_CELL_DIR)/sg13g2_udp.v tb/tfe_tb_macros.sv \
+  $(addprefix $(NETLIST_SRAM_DIR)/,RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+NETLIST_ENV := CELL_MODELS='$(NETLIST_MODELS)' MBIST_MODELS='$(MBIST_MODELS)' NETLIST_SIM='$(NETLIST_SIM)' \
   SCAN_BENCH=tests/netlist/scan_shift_tb.sv RESET_BENCH=tests/netlist/reset_xcheck_tb.sv \
   MBIST_BENCH=tests/netlist/mbist_netlist_tb.sv MBIST_FAULT_MODEL=tests/netlist/mbist_stuck_macro.sv
 
