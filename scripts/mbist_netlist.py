@@ -69,7 +69,7 @@ def main():
     # Run the bench on the top, its four partitions and the macro models
     file_list = os.path.join(options.out, "files.f")
     with open(file_list, "w") as handle:
-        for path in os.environ["CELL_MODELS"].split() + extra + pipe_netlists + [top_netlist, os.environ["MBIST_BENCH"]]:
+        for path in os.environ["MBIST_MODELS"].split() + extra + pipe_netlists + [top_netlist, os.environ["MBIST_BENCH"]]:
             handle.write(os.path.abspath(path) + "\n")
     command = os.environ["NETLIST_SIM"].format(files=file_list, top="mbist_netlist_tb", args="+expect_fail=%x" % expected)
     print("mbist: expecting MBIST_FAIL 0x%08x: %s" % (expected, command), flush=True)

@@ -84,3 +84,12 @@ scheme = "qualified"
 from = ["u_strip.u_mbist.fail"]
 to = ["u_strip.u_regs.reg_rdata"]
 reason = "the fail bits are held from before done rises until the next run starts, and a read returns them only while the synchronized done is high"
+
+# A stuck bit in the model of the 256 x 64 data macros must fail MBIST on the
+# flat layout netlists of the top and its four partitions
+[[fault]]
+name = "mbist_stuck_bit"
+patch = "tests/faults/mbist_stuck_bit.patch"
+command = "make mbist-netlist"
+says = "mbist-netlist: FAIL, every macro must pass"
+needs = ["build/tfe_pipe/final/tfe_pipe.odb", "build/tfe/final/tfe.odb", "build/netlist/tfe_pipe/final.v", "build/netlist/tfe/final.v", "build/netlist/models/sg13g2_stdcell.v", "build/synth/tfe_pipe/synth.v", "build/synth/tfe/synth.v"]
