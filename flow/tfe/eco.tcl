@@ -17,6 +17,47 @@ set macro_clock_pins [buffer_macro_clock_pins]
 set_clock_uncertainty -hold 0.12 [get_pins $macro_clock_pins]
 set hold_margin 0.03
 
+# Keep a share of each cell output's capacitance limit in hand
+# Sign-off's slow-corner parasitics carry 12% more capacitance than the flow's
+# nominal extraction, and its first whole run of the top found 11 outputs of
+# one-drive buffers up to 323 fF against their limit of 300 fF, where the flow
+# had seen none. The ECO therefore judges and repairs every standard cell
+# output of the top against its Liberty limit less this share, and the repair
+# keeps the same share in hand for the buffers that it adds. The limits are
+# set on the pins in this session only and are not written out.
+proc tighten_cap_limits {share} {
+  set handle [open $::platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+  set text [read $handle]
+  close $handle
+  set limits [dict create]
+  set cell ""
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $cell/$pin $value
+    }
+  }
+  if {[dict size $limits] == 0} {
+    error "eco: no max_capacitance read from the cell library"
+  }
+  set count 0
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set key $master/[lindex [split [get_full_name $pin] /] end]
+      if {[dict exists $limits $key]} {
+        set_max_capacitance [expr {[dict get $limits $key] * (1.0 - $share)}] $pin
+        incr count
+      }
+    }
+  }
+  puts [format "eco: %d cell outputs held to %.0f%% of their capacitance limit" $count [expr {100.0 * (1.0 - $share)}]]
+}
+tighten_cap_limits 0.12
+
 # Count the router's markers and the ends that miss on the extracted wires
 proc count_markers {file} {
   detailed_route -check_only -output_drc $file
@@ -50,7 +91,9 @@ set changed 0
 if {$worst_setup < 0.0 || $worst_hold < 0.0 || [limit_violations] > 0} {
   remove_fillers
   repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin -extract_args $extract_args \
-    -route_args [list -output_drc $report_dir/drc.rpt]
+    -design_args [list -cap_margin 12] -route_args [list -output_drc $report_dir/drc.rpt]
+  # Buffers that the repair added carry only their Liberty limits
+  tighten_cap_limits 0.12
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
