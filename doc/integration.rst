@@ -92,9 +92,19 @@ of the 2% budget at 1.25 times that power for its own ring.
 Hand-off views
 --------------
 
-``make final-pipe final-top`` builds the GDS of each level, with the four
-placed partitions merged into the top's, and the partition's LEF abstract and
-its Liberty views for the slow, typical and fast corners, each written in a
-session of its own. The netlists and the SDC of each mode are in the layout's
-and the constraints' folders. A hand-off target that gathers them with the
-SPEF of each corner, and the top's own LEF and Liberty, is not written yet.
+``make handoff`` writes every view of both levels into ``build/handoff``, from
+the final database of each level: the GDS (the top's with the four placed
+partitions merged in), the LEF abstract, a Liberty view for each of the slow,
+typical and fast corners (each written in a router session of its own), the
+netlist with and without supply connections, the SPEF of each corner and the
+SDC of each mode (``func``, ``mbist`` and ``shift``). ``build/handoff/MANIFEST``
+holds the SHA-256 digest of each file. The contents, the extraction rules and
+the limits of the views are described in the hand-off guide (Hand-off views
+and flat timing).
+
+The top's timing views take the partitions' arcs from the partition's views,
+so paths inside a partition are seen only by flat timing across the
+hierarchy, which the same guide describes (section Flat timing). Integration
+should time the chip with the top's netlist and the partition's netlist
+linked, and the partition's SPEF read once for each of ``u_pipe0`` to
+``u_pipe3``.

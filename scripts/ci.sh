@@ -76,6 +76,9 @@ step netlist make netlist-checks
 step equivalence make eqcheck
 step equivalence-faults make eqcheck-test
 step utilization make utilization
+step handoff make handoff
+step flat-timing make flat-timing
+step flat-timing-faults make flat-timing-test
 step utilization-faults make utilization-test
 finish coverage
 step coverage-faults make coverage-test

@@ -80,7 +80,10 @@ The test command, which `.ci/run` calls, is
 It runs the sign-off command's lock, design and testbench checks at both
 levels, its mutation check, synthesis, the layout flow at full size at both
 levels as far as it goes, the early sign-off of each level on the DEF that
-it placed, the floorplan check and its planted faults, and the netlist checks.
+it placed, the floorplan check and its planted faults, the netlist checks,
+the equivalence of each level's last netlist with the RTL and its planted
+fault, utilization, the hand-off views, flat timing and its planted fault,
+and RTL coverage with its planted misses.
 It prints `N passed, N failed` at the end.
 
 Other targets:
