@@ -147,7 +147,16 @@ named in the last column.
      -
      -
      - ``netlist-checks-first.rst``
+   * - ``tfe_pipe``
+     - whole sign-off, PASS
+     - +0.232
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 61.5%
+     - ``pipe-signoff-fifth.rst``
 
-The partition's whole sign-off runs were made on the netlist with a 32-entry
-probe queue. The RTL has 40 entries since the record of the first bench runs;
-the clean-clone run is the first layout of both levels with it.
+The partition's first three whole sign-off runs were made on the netlist with
+a 32-entry probe queue. The RTL has 40 entries since the record of the first
+bench runs; the fourth and fifth whole runs are on it.
