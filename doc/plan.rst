@@ -477,3 +477,13 @@ models). A reference model in the testbench follows the interface guide bit
 for bit and checks every texel, weight and register read. The testbench is
 self-checking and runs at the top level, where the partition is tested in
 place. Its runs and directed cases are listed in ``tests/cases``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9703bd9`` (Read the probe queue's head and the
+counters through muxes over their entries only), the last change to
+``rtl/``. The runs that decided it, and the reasons for the last two RTL
+changes, are in the record RTL freeze in ``runs/``. A later RTL change needs
+a reason from a sign-off report, a review or a failing test, and the record
+of the run that shows it.

@@ -156,6 +156,15 @@ named in the last column.
      - 0
      - 61.5%
      - ``pipe-signoff-fifth.rst``
+   * - both
+     - RTL freeze
+     -
+     -
+     -
+     -
+     -
+     - 61.5% and 49.0%
+     - ``rtl-freeze.rst``
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first
