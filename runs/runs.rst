@@ -156,6 +156,33 @@ named in the last column.
      - 0
      - 61.5%
      - ``pipe-signoff-fifth.rst``
+   * - ``tfe``
+     - whole sign-off
+     - +0.048
+     - 0
+     - +0.049
+     - 0
+     - deck killed
+     - 48.9%
+     - ``top-signoff-first.rst``
+   * - ``tfe``
+     - whole sign-off
+     - +0.042
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 49.0%
+     - ``top-signoff-second.rst``
+   * - both
+     - project checks, CI
+     - +0.041 (flat)
+     - 0
+     - +0.046 (flat)
+     -
+     -
+     -
+     - ``checks-first-pass.rst``
    * - both
      - RTL freeze
      -

@@ -22,54 +22,53 @@ and the last column below gives the record's title.
 
 ## Status
 
-Neither level is signed off. Both levels run from RTL to a routed database
-and GDS at full size in CI, with no router violation, and the testbench
-passes at both levels with the mutation check. The partition's last whole
-sign-off run (Partition sign-off, fourth whole run) failed only on pending
-rows under which nothing failed any more; those rows are removed, and the run
-has not been repeated. The top has had no whole sign-off run. What is open
-stands in `signoff/pending`, each row with its figure and cause. The main open
-items:
+The partition `tfe_pipe` is signed off: its fifth whole sign-off run ended
+SIGNOFF PASS (Partition sign-off, fifth whole run). The top `tfe` is not
+signed off yet. Its second whole run passed every check of the design, DRC
+and LVS among them, and failed only on three pending rows that had nothing
+left under them (Top sign-off, second whole run); those rows are removed,
+and the third whole run on the same layout has no result yet. The project's own current
+density check still fails at the top on 28 Metal1 ties into cells' pins,
+judged at the layer's least width. What is open stands in `signoff/pending`,
+each row with its figure and cause.
 
-* the top's whole sign-off run, and with it the top's static drop, which the
-  flow estimates at 1.45% against 1.2%;
-* the partition's utilization, 63.2% against 62%;
-* the power checks (scaled drop and current density), which have not run
-  against a sign-off output yet.
+The RTL is frozen at commit `9703bd9`, the last change to `rtl/` (record
+RTL freeze; the plan's section RTL freeze). A later RTL change needs a
+reason from a sign-off report, a review or a failing test. At freeze the
+partition measures 2.846 mm2 of die and 61.5% utilization, and the top
+14.010 mm2 of die and 49.0% utilization outside its partitions.
 
-RTL is not frozen. The figures below come from the commit that this README
-was last written with, through the runs that each row names.
+Both levels run from RTL to a routed database and GDS at full size in CI with
+no router violation, and CI proves the last netlist of each level equal to
+the RTL. The figures below come from the runs that each row names.
 
 ## Results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 150 MHz | met at both levels placed and routed | First run of CI from a clean clone |
+| Core clock | 150 MHz | met at both levels, slow and fast corners, every mode | Partition sign-off, fifth whole run; Top sign-off, second whole run |
 | Decode lanes `L` | 2 to 8 | 8 | First synthesis |
-| Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 46,906 | First run of CI from a clean clone |
-| Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 26,780 | First run of CI from a clean clone |
-| Placed setup slack, `func` and `mbist`, slow corner | at least -0.33 ns | +0.122 ns partition, +0.376 ns top | First run of CI from a clean clone |
-| Routed setup and hold slack, flow's extraction | 0 ns | partition +0.31 / +0.08 ns, top +0.005 / +0.057 ns | First run of CI from a clean clone |
-| Sign-off setup and hold slack, partition | 0 ns | +0.132 / +0.094 ns | Partition sign-off, fourth whole run |
-| RTL line and branch coverage | 90% | 99.6% lines, 99.0% branches | `make coverage` at this commit |
-| Utilization, final layouts | 62% | 63.2% partition (open), 49.7% top | Partition sign-off, fourth whole run |
-| Channels between rows | at most 30 um | 28.6 um and less | First run of CI from a clean clone |
-| Clock insertion, flat, slow corner | at most 5.1 ns | 2.67 ns | First run of CI from a clean clone |
-| Clock skew, flat, slow corner | at most 0.6 ns | 0.33 ns (0.56 ns with 5% derates) | First run of CI from a clean clone |
-| Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | First testbench runs |
-| Hit latency, first probe | at most 18 cycles | 17 | First testbench runs |
-| Static drop, partition, sustained power | at most 0.4% | 0.084% VDD, 0.117% VSS | Partition sign-off, fourth whole run |
-| Static drop, top, estimated power 595 mW | at most 1.2% | 1.45% VDD, 1.39% VSS | Top supply grid and static drop |
-| Current density at 1.25 times power | under 60% of the DC limit | not measured yet | |
-| MBIST on the flat netlist | passes, planted fault fails | passes, `MBIST_FAIL` 0x00008000 with one stuck bit | First netlist checks |
-| Scan chains | 8 per pipe, 8 in the strip | 40 chains, 52,199 flops, each shifts its pattern | First netlist checks |
-| Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | both bars passed; four of five survivors killed since | First mutation run |
-| Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 86.7% of 30, 80% of 20 | Partition sign-off, fourth whole run |
+| Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 47,172 | Partition sign-off, fifth whole run |
+| Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 26,736 | Top sign-off, first whole run |
+| Sign-off setup and hold slack, partition | 0 ns | +0.232 / +0.056 ns | Partition sign-off, fifth whole run |
+| Sign-off setup and hold slack, top (partitions by their views) | 0 ns | +0.042 / +0.050 ns | Top sign-off, second whole run |
+| Flat setup and hold slack, sign-off parasitics, every mode | 0 ns | +0.041 ns (slow) / +0.046 ns (fast) | Project checks on the first signed-off layouts |
+| Clock insertion, flat, slow corner | at most 5.1 ns | 2.73 ns | Project checks on the first signed-off layouts |
+| Clock skew, flat, slow corner | at most 0.6 ns | 0.31 ns (0.54 ns with derates) | Project checks on the first signed-off layouts |
+| RTL line and branch coverage | 90% | 99.8% lines, 99.5% branches (partition); 99.8% lines, 99.3% branches (top) | Partition sign-off, fifth whole run; Top sign-off, second whole run |
+| Utilization, final layouts | 62% | 61.5% partition, 49.0% top | RTL freeze |
+| Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | Partition sign-off, fifth whole run |
+| Hit latency, first probe | at most 18 cycles | 17 | Partition sign-off, fifth whole run |
+| Static drop, partition, sign-off power | at most 0.4% | 0.109% | Partition sign-off, fifth whole run |
+| Static drop, top, sign-off power | at most 1.2% | 0.754% (VSS) | Top sign-off, second whole run |
+| Static drop at 1.25 times sustained power | at most 2% per rail | partition 0.16% VDD, 0.18% VSS; top 1.17% VDD, 1.22% VSS | Project checks on the first signed-off layouts |
+| Current density at 1.25 times sustained power | under 60% of the DC limit | partition worst 78.6% of that bar; top 160.5% on 28 Metal1 ties into cells' pins judged at the least width (open) | Project checks on the first signed-off layouts |
+| MBIST on the flat netlist | passes, planted fault fails | passes; a stuck bit reads as `MBIST_FAIL` 0x00008000, and a stuck bit in the data macros' model as 0x00f3cf3c | Project checks on the first signed-off layouts |
+| Scan chains | 8 per pipe, 8 in the strip | 40 chains, 55,699 flops, longest 1,511, each shifts its pattern | Project checks on the first signed-off layouts |
+| Equivalence of the last netlists with the RTL | equivalent | both levels, from reset; a planted inverter is found | Project checks on the first signed-off layouts |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | 96.7% of 30, 100% of 20 | Top sign-off, second whole run |
+| Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 86.7% of 30, 80% of 20 | Partition sign-off, fifth whole run |
 | Protocol models | pass within 5 minutes each | 87 s and 81 s, six planted faults found | Uklune-TFE protocol models, last run |
-
-The partition's routed hold figure is past the flow's own hold margin of
-0.03 ns, and its setup figure past the 0.3 ns that the flow keeps for the
-difference to sign-off's extraction.
 
 ## Building and testing
 
@@ -96,7 +95,16 @@ Other targets:
 | `make place`, `make final-pipe final-top` | Layout of both levels, to placement or to GDS, into `build/tfe_pipe/` and `build/tfe/` |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
 | `make netlist-checks` | Scan shift, four-state reset and flat MBIST on the netlists |
-| `make signoff` | Rebuilds both levels to GDS, runs the whole sign-off of each, then the netlist checks |
+| `make eqcheck`, `make eqcheck-test` | Proves each level's last netlist equal to the RTL; plants an inverter that must be found |
+| `make coverage`, `make coverage-test` | RTL line and branch coverage against 90%; plants misses that must fail it |
+| `make utilization`, `make utilization-test` | Utilization of each final layout against 62%; plants extra cells that must fail it |
+| `make handoff` | Writes the hand-off views of both levels into `build/handoff/` (hand-off guide) |
+| `make flat-timing`, `make flat-timing-test` | Times the top with its four partitions flat in every mode at the slow and fast corners, with insertion and skew |
+| `make power-checks LEVEL=tfe_pipe` (or `tfe`), `make power-checks-test` | Scaled static drop and supply current density from a whole sign-off run's output |
+| `make signoff` | Rebuilds both levels to GDS, runs the whole sign-off of the partition and then of the top, then the netlist checks, utilization, the power checks of both levels and flat timing on sign-off's netlists and parasitics |
+
+Run one whole sign-off at a time: two side by side ran this machine out of
+memory in a DRC deck (Top sign-off, first whole run).
 
 A stage reruns only when the content of its inputs changes. `build/` may be
 a link to a folder elsewhere.
