@@ -76,18 +76,21 @@ top gives 1.613 times.
      - Worst share of 60% of the DC limit
    * - ``tfe_pipe``
      - 0.16% / 0.18%
-     - 78.6% (Metal1 tie into a cell's pin, at the layer's least width);
-       grid wires at most 17.4% (Metal5)
+     - 70.3% (Metal1, a cell's 0.26 um pin spur); grid wires at most
+       17.4% (Metal5)
    * - ``tfe``
      - 1.17% / 1.22%
-     - 160.5% (Metal1 tie into a cell's pin in the strip, at the layer's least
-       width; 17 VDD and 11 VSS rows over, the miss listed in
-       ``signoff/pending``); grid wires at most 28.7% (TopMetal1)
+     - 133.7% (Metal1, the 0.26 um pin spur of a flop in the strip; two VDD
+       and one VSS rows over, the miss listed in ``signoff/pending``); the
+       grid's Metal1 rails up to 98.0%, TopMetal1 28.7%
 
-Segments that lie on no supply shape of the layout are the solver's ties
-into cells' and macros' pins and the landing metal of via arrays. They are
-judged at their layer's least width, and vias with no cut found as one cut,
-which is the worst that they can be. ``make power-checks-test`` planted a
+The check reads the supply pins of the standard cells and macros from their
+LEFs beside the grid's wires. A segment whose nodes lie in two shapes that
+touch is judged at the narrowest shape that holds either node; one that no
+shape holds (the landing metal of via arrays) at its layer's least width; a
+via with no cut found as one cut. On the top's output, judging the cells'
+ties at the least width alone had put 28 Metal1 rows over, worst 160.5%.
+``make power-checks-test`` planted a
 current over a via's limit, a drop of 50 mV, a cut line and an unknown
 layer, and each failed its check.
 

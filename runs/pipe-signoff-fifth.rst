@@ -41,5 +41,5 @@ The project's power checks (``make power-checks LEVEL=tfe_pipe``) read this
 run's drop and current output. The sustained run's power is taken as at most
 1.290 times the sign-off power, so both are judged at 1.613 times: drop
 0.16% on VDD and 0.18% on VSS against 2%, and no supply segment or via over
-60% of its DC limit (worst 78.6% of that bar on a Metal1 tie into a cell's
-pin, judged at the layer's least width; 17.4% on Metal5; 11.8% on Metal4).
+60% of its DC limit (worst 70.3% of that bar on the 0.26 um Metal1 pin spur
+of a cell; 17.4% on Metal5; 11.8% on Metal4).

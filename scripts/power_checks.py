@@ -436,6 +436,24 @@ class Shapes:
                 found.append(width)
         return min(found) if found else None
 
+    def joined_width(self, layer, start, end):
+        # Where no shape holds both nodes, but a shape that holds one touches
+        # a shape that holds the other, the current crosses from one to the
+        # other: take the narrowest of all the shapes that hold either node
+        def holding(node):
+            return [(box, width) for box, width in self.bins.get((layer, node[0] // BIN_DBU, node[1] // BIN_DBU), [])
+                    if box[0] <= node[0] <= box[2] and box[1] <= node[1] <= box[3]]
+
+        def narrowest(box, width):
+            return width if width is not None else min(box[2] - box[0], box[3] - box[1])
+
+        first, second = holding(start), holding(end)
+        touching = any(a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+                       for a, _ in first for b, _ in second)
+        if not touching:
+            return None
+        return min(narrowest(box, width) for box, width in first + second)
+
     def cuts(self, layer, start, end):
         # Take the via nearest to the lower node that holds both nodes, and
         # every via placed exactly there too. The solver may also join a via
@@ -464,10 +482,12 @@ class Shapes:
 # A wire segment takes the width of the supply shape that holds both its
 # nodes, and a via the cuts placed there. The solver also ties each cell's
 # and macro's supply pins, and the metal of each via's landing pads, into the
-# grid. Those pieces are not in the layout's supply wiring, so a segment that
-# no supply shape holds is judged at the least width that its layer allows,
-# and a via with no cut found as a single cut: both are the worst that such a
-# piece can be. Their count is printed for each layer.
+# grid, whose pin shapes the check reads from the cells' and macros' LEFs. A
+# segment whose nodes lie in two shapes that touch is judged at the narrowest
+# shape that holds either node. A segment that no such shapes hold is judged
+# at the least width that its layer allows, and a via with no cut found as a
+# single cut: both are the worst that such a piece can be. Their counts are
+# printed for each layer.
 def check_density(out, layout_path, tech_path, macro_paths, scale):
     tech = read_tech(tech_path)
     layers, order, _ = tech
@@ -485,6 +505,7 @@ def check_density(out, layout_path, tech_path, macro_paths, scale):
         uses = defaultdict(list)
         over = defaultdict(int)
         off_grid = defaultdict(int)
+        joined = defaultdict(int)
         unknown, unmatched, rows = [], [], 0
         with open(path, newline="") as stream:
             reader = csv.reader(stream)
@@ -512,6 +533,11 @@ def check_density(out, layout_path, tech_path, macro_paths, scale):
                     layer = lower
                     width = shapes.width(layer, start, end)
                     size = ""
+                    if width is None:
+                        width = shapes.joined_width(layer, start, end)
+                        if width is not None:
+                            joined[layer] += 1
+                            size = " across two shapes"
                     if width is None:
                         # A cell's or a via's own pin: judged at the
                         # narrowest wire that the layer allows
@@ -553,7 +579,7 @@ def check_density(out, layout_path, tech_path, macro_paths, scale):
         for layer in sorted(uses, key=order.index):
             worst = sorted(uses[layer], reverse=True)[:WORST_SHOWN]
             shown = "; ".join(f"{use:.1f}% {1e3 * amperes:.3g} mA {size} at {where}" for use, amperes, size, where in worst)
-            say(f"density: {net} {layer} {len(uses[layer])} rows, {off_grid[layer]} of them off the grid's shapes, {over[layer]} over the bar, worst {shown}")
+            say(f"density: {net} {layer} {len(uses[layer])} rows, {joined[layer]} of them across two shapes, {off_grid[layer]} off every shape, {over[layer]} over the bar, worst {shown}")
             if over[layer]:
                 say(f"FAIL density: {net} {layer} has {over[layer]} rows over {100 * DENSITY_SHARE:g}% of its limit")
                 failures += 1

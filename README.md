@@ -28,8 +28,8 @@ signed off yet. Its second whole run passed every check of the design, DRC
 and LVS among them, and failed only on three pending rows that had nothing
 left under them (Top sign-off, second whole run); those rows are removed,
 and the third whole run on the same layout has no result yet. The project's own current
-density check still fails at the top on 28 Metal1 ties into cells' pins,
-judged at the layer's least width. What is open stands in `signoff/pending`,
+density check still fails at the top on three Metal1 supply pins of cells in
+the strip, worst 133.7% of its bar. What is open stands in `signoff/pending`,
 each row with its figure and cause.
 
 The RTL is frozen at commit `9703bd9`, the last change to `rtl/` (record
@@ -62,7 +62,7 @@ the RTL. The figures below come from the runs that each row names.
 | Static drop, partition, sign-off power | at most 0.4% | 0.109% | Partition sign-off, fifth whole run |
 | Static drop, top, sign-off power | at most 1.2% | 0.754% (VSS) | Top sign-off, second whole run |
 | Static drop at 1.25 times sustained power | at most 2% per rail | partition 0.16% VDD, 0.18% VSS; top 1.17% VDD, 1.22% VSS | Project checks on the first signed-off layouts |
-| Current density at 1.25 times sustained power | under 60% of the DC limit | partition worst 78.6% of that bar; top 160.5% on 28 Metal1 ties into cells' pins judged at the least width (open) | Project checks on the first signed-off layouts |
+| Current density at 1.25 times sustained power | under 60% of the DC limit | partition worst 70.3% of that bar; top 133.7% on a cell's Metal1 pin in the strip, three rows over (open) | Project checks on the first signed-off layouts |
 | MBIST on the flat netlist | passes, planted fault fails | passes; a stuck bit reads as `MBIST_FAIL` 0x00008000, and a stuck bit in the data macros' model as 0x00f3cf3c | Project checks on the first signed-off layouts |
 | Scan chains | 8 per pipe, 8 in the strip | 40 chains, 55,699 flops, longest 1,511, each shifts its pattern | Project checks on the first signed-off layouts |
 | Equivalence of the last netlists with the RTL | equivalent | both levels, from reset; a planted inverter is found | Project checks on the first signed-off layouts |
