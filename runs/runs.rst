@@ -174,6 +174,15 @@ named in the last column.
      - 0
      - 49.0%
      - ``top-signoff-second.rst``
+   * - ``tfe``
+     - whole sign-off, PASS
+     - +0.042
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 49.0%
+     - ``top-signoff-third.rst``
    * - both
      - project checks, CI
      - +0.041 (flat)

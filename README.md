@@ -22,14 +22,13 @@ and the last column below gives the record's title.
 
 ## Status
 
-The partition `tfe_pipe` is signed off: its fifth whole sign-off run ended
-SIGNOFF PASS (Partition sign-off, fifth whole run). The top `tfe` is not
-signed off yet. Its second whole run passed every check of the design, DRC
-and LVS among them, and failed only on three pending rows that had nothing
-left under them (Top sign-off, second whole run); those rows are removed,
-and the third whole run on the same layout has no result yet. The project's own current
-density check still fails at the top on three Metal1 supply pins of cells in
-the strip, worst 133.7% of its bar. What is open stands in `signoff/pending`,
+Both levels are signed off by the sign-off command. The partition
+`tfe_pipe` ended SIGNOFF PASS in its fifth whole run (Partition sign-off,
+fifth whole run) and the top `tfe` in its third (Top sign-off, third whole
+run), on the same partition GDS and RTL. The project's own current density
+check still fails at the top on three Metal1 supply pins of cells in the
+strip, worst 133.7% of its bar, and one mutant of the top's draw survives
+(Top sign-off, third whole run). What is open stands in `signoff/pending`,
 each row with its figure and cause.
 
 The RTL is frozen at commit `9703bd9`, the last change to `rtl/` (record
@@ -46,27 +45,27 @@ the RTL. The figures below come from the runs that each row names.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 150 MHz | met at both levels, slow and fast corners, every mode | Partition sign-off, fifth whole run; Top sign-off, second whole run |
+| Core clock | 150 MHz | met at both levels, slow and fast corners, every mode | Partition sign-off, fifth whole run; Top sign-off, third whole run |
 | Decode lanes `L` | 2 to 8 | 8 | First synthesis |
 | Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 47,172 | Partition sign-off, fifth whole run |
 | Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 26,736 | Top sign-off, first whole run |
 | Sign-off setup and hold slack, partition | 0 ns | +0.232 / +0.056 ns | Partition sign-off, fifth whole run |
-| Sign-off setup and hold slack, top (partitions by their views) | 0 ns | +0.042 / +0.050 ns | Top sign-off, second whole run |
+| Sign-off setup and hold slack, top (partitions by their views) | 0 ns | +0.042 / +0.050 ns | Top sign-off, third whole run |
 | Flat setup and hold slack, sign-off parasitics, every mode | 0 ns | +0.041 ns (slow) / +0.046 ns (fast) | Project checks on the first signed-off layouts |
 | Clock insertion, flat, slow corner | at most 5.1 ns | 2.73 ns | Project checks on the first signed-off layouts |
 | Clock skew, flat, slow corner | at most 0.6 ns | 0.31 ns (0.54 ns with derates) | Project checks on the first signed-off layouts |
-| RTL line and branch coverage | 90% | 99.8% lines, 99.5% branches (partition); 99.8% lines, 99.3% branches (top) | Partition sign-off, fifth whole run; Top sign-off, second whole run |
+| RTL line and branch coverage | 90% | 99.8% lines, 99.5% branches (partition); 99.8% lines, 99.3% branches (top) | Partition sign-off, fifth whole run; Top sign-off, third whole run |
 | Utilization, final layouts | 62% | 61.5% partition, 49.0% top | RTL freeze |
 | Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | Partition sign-off, fifth whole run |
 | Hit latency, first probe | at most 18 cycles | 17 | Partition sign-off, fifth whole run |
 | Static drop, partition, sign-off power | at most 0.4% | 0.109% | Partition sign-off, fifth whole run |
-| Static drop, top, sign-off power | at most 1.2% | 0.754% (VSS) | Top sign-off, second whole run |
+| Static drop, top, sign-off power | at most 1.2% | 0.754% (VSS) | Top sign-off, third whole run |
 | Static drop at 1.25 times sustained power | at most 2% per rail | partition 0.16% VDD, 0.18% VSS; top 1.17% VDD, 1.22% VSS | Project checks on the first signed-off layouts |
 | Current density at 1.25 times sustained power | under 60% of the DC limit | partition worst 70.3% of that bar; top 133.7% on a cell's Metal1 pin in the strip, three rows over (open) | Project checks on the first signed-off layouts |
 | MBIST on the flat netlist | passes, planted fault fails | passes; a stuck bit reads as `MBIST_FAIL` 0x00008000, and a stuck bit in the data macros' model as 0x00f3cf3c | Project checks on the first signed-off layouts |
 | Scan chains | 8 per pipe, 8 in the strip | 40 chains, 55,699 flops, longest 1,511, each shifts its pattern | Project checks on the first signed-off layouts |
 | Equivalence of the last netlists with the RTL | equivalent | both levels, from reset; a planted inverter is found | Project checks on the first signed-off layouts |
-| Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | 96.7% of 30, 100% of 20 | Top sign-off, second whole run |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | 96.7% of 30, 100% of 20 | Top sign-off, third whole run |
 | Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 86.7% of 30, 80% of 20 | Partition sign-off, fifth whole run |
 | Protocol models | pass within 5 minutes each | 87 s and 81 s, six planted faults found | Uklune-TFE protocol models, last run |
 
