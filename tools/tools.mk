@@ -9,7 +9,10 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 
 # Placement and routing, and its database viewer for pictures
-PNR := laypnr -no_init -no_splash -threads $(THREADS) -exit
+# Every router session gets the path of the steps that the router runs by
+# commands of its own (router_steps.tcl), which the layout scripts source.
+PNR_STEPS := tools/router_steps.tcl
+PNR := ROUTER_STEPS=$(CURDIR)/$(PNR_STEPS) laypnr -no_init -no_splash -threads $(THREADS) -exit
 VIEW := openroad -no_init -no_splash -exit
 
 # Simulation
