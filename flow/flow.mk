@@ -10,7 +10,7 @@ LAYOUT_MODES := func mbist
 
 PIPE := build/tfe_pipe
 TOP := build/tfe
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_LIB := $(wildcard flow/lib/*.tcl) $(PNR_STEPS)
 KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 

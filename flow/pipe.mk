@@ -3,7 +3,7 @@
 # Library scripts that the partition's stages source
 # The top's own scripts in flow/lib are left out, so that a change there
 # does not send the partition back to its floorplan.
-PIPE_LIB := flow/lib/kit.tcl flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/pipe_timing.tcl flow/lib/pipe_report.tcl
+PIPE_LIB := flow/lib/kit.tcl flow/lib/grid.tcl flow/lib/scan.tcl flow/lib/report.tcl flow/lib/pipe_timing.tcl flow/lib/pipe_report.tcl $(PNR_STEPS)
 
 # Partition floorplan, pins, scan swap and grid
 $(PIPE)/floorplan/stamp: $(PIPE_NETLIST) FORCE

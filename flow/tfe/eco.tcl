@@ -3,6 +3,7 @@
 # Read the routed database against the built tree
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(ROUTER_STEPS)
 source [file join [file dirname [info script]] .. lib report.tcl]
 source [file join [file dirname [info script]] .. lib top_clock.tcl]
 
@@ -98,8 +99,7 @@ puts [format "eco: %d router markers, worst setup slack %.3f ns, worst hold slac
 set changed 0
 if {$worst_setup < 0.0 || $worst_hold < 0.0 || [limit_violations] > 0} {
   remove_fillers
-  repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin -extract_args $extract_args \
-    -design_args [list -cap_margin 12] -route_args [list -output_drc $report_dir/drc.rpt]
+  repair_routed 0.0 $hold_margin $extract_args [list -cap_margin 12] [list -output_drc $report_dir/drc.rpt]
   # Buffers that the repair added carry only their Liberty limits
   tighten_cap_limits 0.12
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -123,8 +123,7 @@ foreach mode $::env(MODES) {
 if {[limit_violations] > 0} {
   puts "eco: [limit_violations] slew, load and fanout violations with the test inputs free"
   remove_fillers
-  repair_routed_timing -setup_margin 0.0 -skip_hold -extract_args $extract_args \
-    -design_args [list -cap_margin 12] -route_args [list -output_drc $report_dir/drc.rpt]
+  repair_routed 0.0 none $extract_args [list -cap_margin 12] [list -output_drc $report_dir/drc.rpt]
   tighten_cap_limits 0.12
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
@@ -176,7 +175,7 @@ if {$changed} {
 unset_clock_uncertainty -hold [get_pins $macro_clock_pins]
 
 # Time the result with the constraints as written
-puts "eco: [check_wiring] wiring faults, [check_antennas -report_file $report_dir/antenna.rpt] antenna violations"
+puts "eco: [count_wiring_faults] wiring faults, [check_antennas -report_file $report_dir/antenna.rpt] antenna violations"
 report_flat_tree $report_dir
 report_hold_setup $report_dir
 report_stage $report_dir

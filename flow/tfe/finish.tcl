@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(ROUTER_STEPS)
 
 # Check what is handed on
 check_placement
@@ -11,7 +12,7 @@ set handle [open $drc_report]
 set markers [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 puts "finish: $markers router markers, supply wires included"
-puts "finish: [check_wiring] wiring faults"
+puts "finish: [count_wiring_faults] wiring faults"
 puts "finish: [check_antennas] antenna violations"
 
 # Write the database, its DEF and the netlist

@@ -3,6 +3,7 @@
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(ROUTER_STEPS)
 source [file join [file dirname [info script]] .. lib report.tcl]
 source [file join [file dirname [info script]] .. lib top_clock.tcl]
 
@@ -28,9 +29,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Mend what the router left, then count it
-set remaining [finish_route]
+set remaining [mend_route]
 puts "route: $remaining router violations left"
-set faults [check_wiring]
+set faults [count_wiring_faults]
 puts "route: $faults wiring faults"
 puts "route: [check_antennas -report_file $report_dir/antenna.rpt] antenna violations"
 

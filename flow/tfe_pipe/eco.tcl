@@ -3,6 +3,7 @@
 # Read the routed database against the built tree
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(ROUTER_STEPS)
 source [file join [file dirname [info script]] .. lib report.tcl]
 source [file join [file dirname [info script]] .. lib pipe_timing.tcl]
 source [file join [file dirname [info script]] .. lib pipe_report.tcl]
@@ -31,12 +32,11 @@ puts [format "eco: worst setup slack %.3f ns and worst hold slack %.3f ns past t
 # The repair routes the touched nets again and takes back a round that loses.
 if {$worst_setup < 0.0 || $worst_hold < 0.0} {
   remove_fillers
-  repair_routed_timing -setup_margin $setup_target -hold_margin $::register_hold_margin -extract_args $extract_args \
-    -route_args [list -output_drc $report_dir/drc.rpt]
+  repair_routed $setup_target $::register_hold_margin $extract_args {} [list -output_drc $report_dir/drc.rpt]
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
-  set remaining [finish_route]
+  set remaining [mend_route]
   puts "eco: $remaining router violations left after the repair"
   extract_parasitics {*}$extract_args
 } else {

@@ -1,6 +1,7 @@
 # Partition placement
 
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(ROUTER_STEPS)
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib report.tcl]
 
@@ -39,7 +40,7 @@ check_placement
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-check_routability -allow_congestion -report_file $report_dir/congestion.rpt
+judge_routability $report_dir/congestion.rpt
 
 estimate_parasitics -placement
 report_stage $report_dir

@@ -3,6 +3,7 @@
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(ROUTER_STEPS)
 source [file join [file dirname [info script]] .. lib report.tcl]
 source [file join [file dirname [info script]] .. lib pipe_timing.tcl]
 source [file join [file dirname [info script]] .. lib pipe_report.tcl]
@@ -14,9 +15,9 @@ file mkdir $report_dir
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 
 # Mend what the router left, then count it
-set remaining [finish_route]
+set remaining [mend_route]
 puts "route: $remaining router violations left"
-set opens [check_wiring]
+set opens [count_wiring_faults]
 puts "route: $opens wiring faults"
 check_antennas -report_file $report_dir/antenna.rpt
 
