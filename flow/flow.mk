@@ -62,6 +62,19 @@ $(TOP)/%/tfe.png: $(TOP)/%/tfe.def
 	QT_QPA_PLATFORM=offscreen $(VIEW) <(printf 'source flow/lib/picture.tcl\nsave_layout_picture {$(TOP_PICTURE_LEFS)} $< $@ 1600\n') > $(@D)/picture.log 2>&1
 	@echo "picture: $@"
 
+# Pictures for the documents, from the final layouts
+# doc/images holds what this target draws: the top small enough to read at a
+# glance, the partition, and the top's strip between u_pipe1 and u_pipe2 with
+# its cells and the fill buffer's four macros, supplies and fill cells left
+# out so that the cells show.
+.PHONY: pictures
+pictures: $(PIPE)/final/tfe_pipe.def $(TOP)/final/tfe.def
+	@mkdir -p build/pictures doc/images
+	QT_QPA_PLATFORM=offscreen $(VIEW) <(printf 'source flow/lib/picture.tcl\nsave_layout_picture {$(TOP_PICTURE_LEFS)} $(TOP)/final/tfe.def doc/images/tfe.png 480\n') > build/pictures/tfe.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(VIEW) <(printf 'source flow/lib/picture.tcl\nsave_layout_picture {$(TOP_PICTURE_LEFS)} $(TOP)/final/tfe.def doc/images/tfe_strip.png 1600 strip {Nets/Power Nets/Ground {Instances/Physical/*}}\n') > build/pictures/tfe_strip.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(VIEW) <(printf 'source flow/lib/picture.tcl\nsave_layout_picture {$(PIPE_PICTURE_LEFS)} $(PIPE)/final/tfe_pipe.def doc/images/tfe_pipe.png 1200\n') > build/pictures/tfe_pipe.log 2>&1
+	@ls -l doc/images
+
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(PIPE)/place/tfe_pipe.def $(TOP)/place/tfe.def
 	$(PNR) <(printf 'set level tfe_pipe\nset def $(PIPE)/place/tfe_pipe.def\nsource scripts/check_floorplan.tcl\n')
