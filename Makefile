@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "make bench | model | synth | place | final-pipe | final-top | check-floorplan | netlist-checks | equivalence | coverage | utilization | handoff | handoff-views | flat-timing | layout-gate | ci | signoff"
+	@echo "make bench | model | synth | place | final-pipe | final-top | check-floorplan | netlist-checks | equivalence | coverage | utilization | handoff | handoff-views | flat-timing | layout-gate | pictures | ci | signoff"
 
 # Integration checks, as CI runs them
 .PHONY: ci
@@ -52,12 +52,19 @@ layout-gate-test: final-pipe
 # Two whole runs side by side ran this machine out of memory, so they run one
 # after the other.
 # The top's run reads the partition's view of every corner, typical too.
+# RELEASE=1, the default, applies the release bars: an open item fails, and
+# the kit's extra DRC rules are left out at either level's size. RELEASE=0
+# runs the working sign-off, which has the extra rules.
 SIGNOFF_JOBS ?= 7
+RELEASE ?= 1
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) --record $(if $(filter 1,$(RELEASE)),--release)
 .PHONY: signoff
 signoff: final-pipe abstract-pipe final-top
 	@status=0; \
-	signoff run signoff/tfe_pipe.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/tfe.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	echo "signoff: signoff run signoff/tfe_pipe.toml $(SIGNOFF_FLAGS)"; \
+	signoff run signoff/tfe_pipe.toml $(SIGNOFF_FLAGS) || status=1; \
+	echo "signoff: signoff run signoff/tfe.toml $(SIGNOFF_FLAGS)"; \
+	signoff run signoff/tfe.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) netlist-checks || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) utilization || status=1; \
