@@ -52,12 +52,14 @@ layout-gate-test: final-pipe
 # Two whole runs side by side ran this machine out of memory, so they run one
 # after the other.
 # The top's run reads the partition's view of every corner, typical too.
-# RELEASE=1, the default, applies the release bars: an open item fails, and
-# the kit's extra DRC rules are left out at either level's size. RELEASE=0
-# runs the working sign-off, which has the extra rules.
+# RELEASE=1, the default, applies the release bars: an open item fails, the
+# kit's extra DRC rules are left out at either level's size, and the main
+# figures must lie within 2% of runs/signoff.csv, which such a run can't
+# write. RELEASE=0 runs the working sign-off, which has the extra rules and
+# writes its figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 7
 RELEASE ?= 1
-SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) --record $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_FLAGS := -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RELEASE)),--release,--record)
 .PHONY: signoff
 signoff: final-pipe abstract-pipe final-top
 	@status=0; \
