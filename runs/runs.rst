@@ -237,6 +237,24 @@ each run's record.
      - 0
      - strip 61.2%
      - Closure sign-off from a clean checkout
+   * - ``tfe_pipe``
+     - whole sign-off under the release bars from a fresh clone, PASS
+     - +0.232
+     - 0
+     - +0.056
+     -
+     - 0
+     - 61.5%
+     - Release 1.0 run
+   * - ``tfe``
+     - whole sign-off under the release bars from a fresh clone, PASS; hand-off
+     - +0.193
+     - 0
+     - +0.054
+     -
+     - 0
+     - strip 61.2%
+     - Release 1.0 run
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first
