@@ -3,14 +3,13 @@ Uklune-TFE integration notes
 
 ``tfe`` is one hard block for the IHP SG13G2 PDK. It holds the four placed
 copies of the pipe partition ``tfe_pipe`` and the strip between them, and you
-place it in the chip as a single macro from its hand-off views (Hand-off views
-and flat timing). What is seen at its ports and registers is specified in the
-interface guide (Uklune-TFE interface).
+place it in the chip as a single macro from its hand-off views (Hand-off
+views, reports and flat timing). What is seen at its ports and registers is
+specified in the interface guide (Uklune-TFE interface).
 
-Unless a figure names another run, it comes from the layout that passed the
-top's third whole sign-off run (Top sign-off, third whole run), built around
-the partition of the fifth (Partition sign-off, fifth whole run). Both runs
-ended SIGNOFF PASS.
+Unless a figure names another run, it comes from the release run of 1.0
+(Release 1.0 run), in which both levels ended SIGNOFF PASS under the release
+bars and the hand-off was built from the same databases.
 
 Outline
 -------
@@ -209,14 +208,14 @@ Current at the taps
 
 The specification measures the supply at 1.25 times the power of the
 sustained run, in which every pipe runs at the full BC1 trilinear rate and
-the fill port is busy in every cycle. The sign-off power is 320.3 mW at the
+the fill port is busy in every cycle. The sign-off power is 321.3 mW at the
 slow corner (1.08 V, 125 C), from the activity of the testbench's workload
 run, with each partition counted at the 67.8 mW of its own run. The workload
 spends 2,700 of its 3,483 cycles at full rate and the rest in reset, the tag
 clear and the drain, so charging its whole energy to the busy cycles bounds
 the sustained run's power at 1.290 times the sign-off power. The taps must
-therefore deliver 1.6125 times the sign-off power (516.5 mW), which is
-478.2 mA on each net, or 95.6 mA per tap on average. These factors are the
+therefore deliver 1.613 times the sign-off power (518.0 mW), which is
+479.7 mA on each net, or 95.9 mA per tap on average. These factors are the
 ones that ``make power-checks LEVEL=tfe`` prints for that run's output.
 
 Current does not divide evenly between the taps. Each tap's share below is
@@ -226,80 +225,73 @@ it and the hand-off's drop report lists it. The solver holds every rectangle of 
 the same ideal voltage, so a ring that lets the taps of a net differ will
 move current between them.
 
-.. list-table:: Current per tap (Top sign-off, third whole run)
+.. list-table:: Current per tap (Release 1.0 run)
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 40 30 30
 
    * - Tap
      - At sign-off power (mA)
      - At 1.25 times sustained power (mA)
-     - Worst rectangle at 1.25 times (mA)
    * - VDD north 0.1
-     - 64.0
-     - 103.2
-     - 21.3
+     - 64.2
+     - 103.6
    * - VDD south 0.3
-     - 52.2
-     - 84.2
-     - 22.0
-   * - VDD north 0.5
-     - 65.0
-     - 104.9
-     - 22.2
-   * - VDD south 0.7
      - 52.3
-     - 84.3
-     - 22.8
+     - 84.4
+   * - VDD north 0.5
+     - 65.3
+     - 105.3
+   * - VDD south 0.7
+     - 52.4
+     - 84.5
    * - VDD north 0.9
-     - 63.1
-     - 101.7
-     - 22.3
+     - 63.3
+     - 102.0
    * - VSS south 0.1
-     - 44.3
-     - 71.4
-     - 19.3
+     - 44.5
+     - 71.7
    * - VSS north 0.3
-     - 83.0
-     - 133.8
-     - 30.5
+     - 83.2
+     - 134.1
    * - VSS south 0.5
-     - 47.1
-     - 76.0
-     - 19.1
+     - 47.3
+     - 76.2
    * - VSS north 0.7
-     - 82.6
-     - 133.3
-     - 31.1
+     - 82.9
+     - 133.6
    * - VSS south 0.9
-     - 39.6
-     - 63.9
-     - 12.1
+     - 39.7
+     - 64.1
    * - Each net, all five taps
-     - 296.6
-     - 478.2
-     -
+     - 297.5
+     - 479.7
 
-Size each connection for its own tap's figure, 133.8 mA at the worst VSS tap
-and 104.9 mA at the worst VDD tap, and not for the average. The shares belong
+The rectangle that carries the most current is one of the seven of the VDD
+tap south 0.7, at x = 2,194.9 to 2,213.9 um, with 14.15 mA at sign-off power
+and 22.8 mA at 1.25 times sustained power, and for VSS one of the tap north
+0.7, at x = 1,829.9 to 1,848.9 um, with 19.31 mA and 31.1 mA.
+
+Size each connection for its own tap's figure, 134.1 mA at the worst VSS tap
+and 105.3 mA at the worst VDD tap, and not for the average. The shares belong
 to the grid of that run. A change of the grid inside ``tfe`` can move current
 between the taps of a net, but it does not move the taps.
 
 Drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 1.6125 times the sign-off power the static drop from the taps is 1.17% on
-VDD and 1.22% on VSS over the top's grid, and 0.16% and 0.18% inside a
-partition (Partition sign-off, fifth whole run). The drops of the two levels
-add, to 1.33% and 1.40% against the specification's 2% per rail. Both
+At 1.613 times the sign-off power the static drop from the taps is 0.99% on
+VDD and 1.03% on VSS over the top's grid, and 0.16% and 0.18% inside a
+partition at 1.613 times its own sign-off power. The drops of the two levels
+add, to 1.15% and 1.21% against the specification's 2% per rail. Both
 figures take the taps as ideal sources, so the drop in the pad ring and the
 package is the chip's own and comes on top.
 
 The current density is judged against 60% of the technology LEF's DC limit
-at the same power. TopMetal2 reaches at most 12.2% of that bar, next to the
-taps. The project's current density check is open at the top on three Metal1
-supply pins of standard cells in the strip (worst 133.7% of the bar), and the
-miss stands in ``signoff/pending`` (Project checks on the first signed-off
-layouts).
+at the same power, and no segment of either level is over that bar. The
+worst segment of the top is a Metal1 rail of the strip at 74.6% of the bar
+(VDD) and 54.4% (VSS); TopMetal2 reaches at most 12.2%, next to the taps.
+The partition's worst is 57.8%, on a Metal1 rail. The hand-off's current
+density reports list the worst segment of every layer.
 
 Clocks
 ------
@@ -325,30 +317,30 @@ register block.
      - 40 ns
      - 40 ns
    * - Pin capacitance, slow corner
-     - 68.8 fF
-     - 36.6 fF
+     - 87.2 fF
+     - 44.6 fF
    * - Mean arrival at the strip's registers, slow, typical and fast
-     - 2.45, 1.57 and 1.07 ns
-     - 0.72, 0.45 and 0.30 ns
+     - 2.53, 1.60 and 1.07 ns
+     - 0.67, 0.42 and 0.29 ns
    * - Latest arrival (insertion), flat, slow and fast
-     - 2.73 and 1.19 ns
+     - 2.84 and 1.29 ns
      - not measured flat
    * - Skew, flat, slow and fast
-     - 0.31 and 0.14 ns
+     - 0.36 and 0.21 ns
      - not measured flat
    * - Skew with the 5% derates, flat, slow and fast
-     - 0.54 and 0.24 ns
+     - 0.60 and 0.32 ns
      - not measured flat
 
-The pin capacitance is that of the hand-off's timing views and the flat
-figures come from flat timing on sign-off's netlists and parasitics (both
-Project checks on the first signed-off layouts). The flat figures count every
-register and macro clock pin of the strip and of the four partitions. The
-partitions' registers arrive at 2.42 to 2.63 ns at the slow corner, and the
-strip's at 2.47 to 2.73 ns. The specification's limits are 5.1 ns of
-insertion and 0.6 ns of skew. The mean arrivals come from sign-off's clock
-check, which also finds every port register of ``clk`` within 0.12 ns of its
-mean at the slow corner.
+The pin capacitance is that of the hand-off's timing views, and the flat
+figures come from flat timing on sign-off's netlists and parasitics. The flat
+figures count every register and macro clock pin of the strip and of the
+four partitions. The partitions' registers arrive at 2.48 to 2.65 ns at the
+slow corner, and the strip's at 2.58 to 2.84 ns. The specification's limits
+are 5.1 ns of insertion and 0.6 ns of skew; the skew with derates, 0.60 ns,
+is at that limit. The mean arrivals come from sign-off's clock check, which
+also finds every port register of ``clk`` within 0.18 ns of its mean at the
+slow corner.
 
 Drive each clock pin at least as strongly as an ``sg13g2_buf_4``, the driver
 with which every input of ``tfe`` was timed. The timing views state the
@@ -359,7 +351,7 @@ partitions.
 Port budgets count from the mean arrival of the clock at ``tfe``'s
 registers and not from the clock pin. Balance the chip's tree so that the
 registers that face ``tfe``'s ports see the edge when ``tfe``'s registers do,
-2.45 ns after the ``clk`` pin at the slow corner, or take the difference out
+2.53 ns after the ``clk`` pin at the slow corner, or take the difference out
 of the budgets below.
 
 Resets and clock domains
@@ -464,9 +456,9 @@ clock's period, and ``reg_rst_n`` takes the register port's 9 ns. In
 ``shift`` every port takes 25% of the 40 ns period. ``scan_en`` and
 ``test_mode`` are held by case analysis in every mode, so no mode times a
 change of either, and a capture cycle, in which ``scan_en`` falls, is not
-constrained. With these budgets the third whole run has +0.042 ns of worst
-setup slack at the slow corner and +0.050 ns of worst hold slack at the fast
-corner, over every mode.
+constrained. With these budgets the top's sign-off in the release run has
++0.193 ns of worst setup slack at the slow corner and +0.054 ns of worst
+hold slack at the fast corner, over every mode.
 
 L2 port
 -------
@@ -521,9 +513,10 @@ change of the macros' BIST enable. The flat netlist bench, which reads
 its write (First netlist checks). After the run every tag is invalid, the
 fill buffer is empty and the pipes accept requests again. ``done`` and the
 fail bits stay until the next request, and a request while a run is pending
-or running is ignored. On the netlists of the signed-off layouts the run
-read ``MBIST_FAIL`` 0, and a stuck bit planted in pipe 2's even bank 1 read
-``0x00008000`` (Project checks on the first signed-off layouts).
+or running is ignored. On the hand-off's flat netlist of the release run the
+run read ``MBIST_FAIL`` 0, every one of the 28 macros took 2,560 BIST writes
+and 2,560 BIST reads, and a stuck bit planted in pipe 2's even bank 1 read
+``0x00008000`` (the hand-off's MBIST report).
 
 Test
 ----
@@ -532,7 +525,7 @@ Tie ``scan_en`` and ``test_mode`` to 0 in functional operation. Every
 flip-flop is on one of 40 scan chains, and no chain crosses a clock domain.
 The clock gates open when ``scan_en`` is high.
 
-.. list-table:: Scan chains (Project checks on the first signed-off layouts)
+.. list-table:: Scan chains (Release 1.0 run, the hand-off's scan shift report)
    :header-rows: 1
    :widths: 36 24 14 26
 
@@ -564,16 +557,19 @@ test patterns are not part of the hand-off.
 What the hand-off views do not cover
 ------------------------------------
 
-Build and read the views as the hand-off guide describes (Hand-off views and
-flat timing). Note the following before you rely on them.
+Build and read the views as the hand-off guide describes (Hand-off views,
+reports and flat timing). Note the following before you rely on them.
 
 * The parasitics are the flow's extraction with the kit's nominal rules, so
   the slow, typical and fast files of a level hold the same values.
   Sign-off scales every capacitance by 1.12 at the slow corner and 0.88 at
-  the fast one. Flat setup slack at the slow corner was +0.168 ns on the
-  hand-off's parasitics and +0.041 ns on sign-off's (Project checks on the
-  first signed-off layouts), so apply sign-off's scaling before you count on
-  the margin.
+  the fast one. In the release run, flat setup slack at the slow corner is
+  +0.236 ns on the hand-off's parasitics and +0.192 ns on sign-off's, and
+  flat hold slack at the fast corner +0.048 ns and +0.039 ns, so apply
+  sign-off's scaling before you count on the margin. The clock figures
+  move too: on the hand-off's parasitics the slow corner's flat insertion
+  is 2.68 ns, its skew 0.40 ns and its skew with derates 0.61 ns, against
+  2.84, 0.36 and 0.60 ns on sign-off's.
 * The top's timing views time the strip's own paths and take the
   partitions' arcs from the partition's views. Paths inside a partition, and
   the arrival of ``clk`` at the partitions' registers, are seen only by flat
