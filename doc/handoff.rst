@@ -35,9 +35,16 @@ sign-off on that level again before you build the hand-off.
 A view or report is written again only when the content of one of its inputs
 changes (the database, the constraints, the extraction rules, the runs that a
 report reads, or the scripts), so a second call with nothing changed runs no
-session. With the layouts standing, the views take about half a minute and
-the reports about two minutes, most of it the density check and the netlist
-simulations.
+session. ``THREADS`` sets only the router's threads and is no input: in the
+release run, ``make handoff THREADS=8`` took 121 s with the layouts and both
+sign-off runs standing, and a second call with ``THREADS=3`` wrote nothing
+and took 5 s.
+
+To check that the files are the ones that the manifest lists, run::
+
+  cd build/handoff && sha256sum -c MANIFEST
+
+Each of the 36 files should read ``OK``.
 
 .. list-table:: Files of each level (``LEVEL`` is ``tfe_pipe`` or ``tfe``)
    :header-rows: 1
@@ -287,9 +294,10 @@ session would mix the generated clocks' latencies. Each session:
 Insertion delay is the latest arrival. Skew is the spread of the latest
 arrivals, and the spread from the earliest early arrival is printed beside it
 as the skew with derates. Each session prints one line, which
-``build/flat/summary.txt`` collects::
+``build/flat/summary.txt`` collects. On the hand-off of the release run
+(Release 1.0 run) the slow corner's ``func`` session printed::
 
-  flat: func slow setup 0.275 ns (0 failing) hold 0.203 ns (0 failing) insertion 2.18 ns skew 0.37 ns (0.54 ns with derates)
+  flat: func slow setup 0.236 ns (0 failing) hold 0.114 ns (0 failing) insertion 2.68 ns skew 0.40 ns (0.61 ns with derates)
 
 A line that begins ``flat: MODE CORNER tree:`` gives the range of arrivals in
 the strip and in each partition. In ``func`` and ``mbist`` the 56 relay
@@ -299,8 +307,11 @@ out.
 
 The check fails when any setup or hold slack is negative, when insertion
 exceeds 5.1 ns or skew exceeds 0.6 ns (the specification's limits, set in
-``flow/handoff.mk`` because the sign-off limits file has no key for them), or
-when it can't judge:
+``flow/handoff.mk`` because the sign-off limits file has no key for them).
+Skew is judged as the spread of the latest arrivals at one corner, as the
+plan defines it (Uklune-TFE plan, section Clocks, resets and test); the skew
+with derates is printed and not judged. The check also fails when it can't
+judge:
 
 * an input file is missing or the design does not link;
 * a read of a SPEF file annotates no driver of its own instance, or a part of
