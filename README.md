@@ -8,61 +8,74 @@ decode the blocks and send eight RGBA8 texels with their weights per probe. A
 strip between the pipes merges their misses, sends them to L2 and returns each
 fill to each pipe in that pipe's own miss order. The design is built on the
 IHP SG13G2 PDK at 150 MHz as one hardened pipe partition, `tfe_pipe`, placed
-four times around the top level `tfe`.
+four times around the top level `tfe`, with 28 SRAM macros in all.
 
-![Routed top level](doc/images/tfe.png)
-
-![Routed partition](doc/images/tfe_pipe.png)
-
-The documents are in `doc/`: the plan with its floorplan, clocking, power and
-budgets, the interface specification of every port and register, the
-integration notes, the design review table and the protocol models. Each run
-that decided something has a record in `runs/`, listed in its table of runs,
-and the last column below gives the record's title.
-
-## Status
-
-Both levels are signed off by the sign-off command from a clean checkout (record Closure sign-off from a clean checkout). The partition `tfe_pipe` ended SIGNOFF PASS in `make signoff` from a fresh clone of commit `0e188dc`. The top `tfe` ended SIGNOFF PASS in the same checkout at commit `becb157`, after the target was mended to build the partition's typical view, which a clean checkout lacked. Every project check passed on those runs: scan shift, four-state reset, flat MBIST, equivalence, utilization, drop and current density at 1.25 times the sustained run's power at both levels, and flat timing in every mode at both corners. `signoff/pending` is empty. The top's flat clock skew with derates, 0.60 ns, is at its 0.6 ns limit.
-
-Release 1.0 is not made yet: the release bars (`signoff run --release`) and the hand-off from a fresh clone of a release commit have not been run.
-
-The RTL is frozen at commit `9703bd9`, the last change to `rtl/` (record RTL freeze; the plan's section RTL freeze). A later RTL change needs a reason from a sign-off report, a review or a failing test.
-
-Both levels run from RTL to a routed database and GDS at full size in CI with no router violation, and CI proves the last netlist of each level equal to the RTL. The figures below come from the runs that each row names.
+![Routed top level, release 1.0: the four partitions and the strip](doc/images/tfe.png)
 
 ## Results
 
+Each figure comes from the run that its row names. "Release 1.0 run" is the
+release record in `runs/`: `make signoff` and then `make handoff` from a fresh
+clone of commit `9415e63`, with `build/` linked to an empty folder.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 150 MHz | met at both levels, slow and fast corners, every mode | Closure sign-off from a clean checkout |
+| Core clock | 150 MHz | met at both levels, slow and fast corners, every mode | Release 1.0 run |
 | Decode lanes `L` | 2 to 8 | 8 | First synthesis |
-| Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 47,172 | Closure sign-off from a clean checkout |
-| Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 26,736 | Closure sign-off from a clean checkout |
-| Partition die | at most 2,850,000 um2 | 2,846,075 um2 | Closure sign-off from a clean checkout |
-| Top die | at most 14,100,000 um2 | 14,010,364 um2 | Closure sign-off from a clean checkout |
-| Sign-off setup and hold slack, partition | 0 ns | +0.232 / +0.056 ns | Closure sign-off from a clean checkout |
-| Sign-off setup and hold slack, top (partitions by their views) | 0 ns | +0.193 / +0.054 ns | Closure sign-off from a clean checkout |
-| Flat setup and hold slack, sign-off parasitics, every mode | 0 ns | +0.192 ns (slow) / +0.039 ns (fast) | Closure sign-off from a clean checkout |
-| Clock insertion, flat, slow corner | at most 5.1 ns | 2.84 ns | Closure sign-off from a clean checkout |
-| Clock skew, flat, slow corner | at most 0.6 ns | 0.36 ns (0.60 ns with derates, at the limit) | Closure sign-off from a clean checkout |
-| RTL line and branch coverage | 90% | 99.8% lines, 99.5% branches (partition); 99.8% lines, 99.3% branches (top) | Closure sign-off from a clean checkout |
-| Utilization, partition's core | 62% (60% to 64%) | 61.5% | Closure sign-off from a clean checkout |
-| Utilization, top's strip | 62% (60% to 64%) | 61.2% | Closure sign-off from a clean checkout |
-| Utilization, whole top outside the partitions (not judged) | none | 49.5%, the channels' port buffers included | Closure sign-off from a clean checkout |
-| Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | Closure sign-off from a clean checkout |
-| Hit latency, first probe | at most 18 cycles | 17 | Closure sign-off from a clean checkout |
-| Static drop, partition, sign-off power | at most 0.4% | 0.109% | Closure sign-off from a clean checkout |
-| Static drop, top, sign-off power | at most 1.2% | 0.636% | Closure sign-off from a clean checkout |
-| Static drop at 1.25 times sustained power | at most 2% per rail | partition 0.16% VDD, 0.18% VSS; top 0.99% VDD, 1.03% VSS | Closure sign-off from a clean checkout |
-| Current density at 1.25 times sustained power | under 60% of the DC limit | partition worst 57.8% of that bar; top worst 74.6% on a VDD Metal1 rail in the strip | Closure sign-off from a clean checkout |
-| MBIST on the flat netlist | passes, planted fault fails | passes; a stuck bit reads as `MBIST_FAIL` 0x00008000 | Closure sign-off from a clean checkout |
-| Scan chains | 8 per pipe, 8 in the strip | 40 chains, 55,699 flops, longest 1,511, each shifts its pattern | Closure sign-off from a clean checkout |
-| Equivalence of the last netlists with the RTL | equivalent | both levels, from reset | Closure sign-off from a clean checkout |
-| Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | 100% of 30, 100% of 20 | Closure sign-off from a clean checkout |
-| Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 86.7% of 30, 90% of 20 | Closure sign-off from a clean checkout |
+| Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 47,172 | Release 1.0 run |
+| Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 26,736 | Release 1.0 run |
+| Partition die | at most 2,850,000 um2 | 2,846,075 um2 | Release 1.0 run |
+| Top die | at most 14,100,000 um2 | 14,010,364 um2 | Release 1.0 run |
+| Sign-off setup and hold slack, partition | 0 ns | +0.232 / +0.056 ns | Release 1.0 run |
+| Sign-off setup and hold slack, top (partitions by their views) | 0 ns | +0.193 / +0.054 ns | Release 1.0 run |
+| Flat setup and hold slack, sign-off parasitics, every mode | 0 ns | +0.192 ns (slow) / +0.039 ns (fast) | Release 1.0 run |
+| Clock insertion, flat, slow corner | at most 5.1 ns | 2.84 ns | Release 1.0 run |
+| Clock skew, flat, slow corner | at most 0.6 ns | 0.36 ns (0.60 ns with derates) | Release 1.0 run |
+| RTL line and branch coverage | 90% | 99.8% lines, 99.5% branches (partition); 99.8% lines, 99.3% branches (top) | Release 1.0 run |
+| Utilization, partition's core | 62% (60% to 64%) | 61.5% | Release 1.0 run |
+| Utilization, top's strip | 62% (60% to 64%) | 61.2% | Release 1.0 run |
+| Utilization, whole top outside the partitions (not judged) | none | 49.5%, the channels' port buffers included | Release 1.0 run |
+| Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | Release 1.0 run |
+| Hit latency, first probe | at most 18 cycles | 17 | Release 1.0 run |
+| Static drop, partition, sign-off power | at most 0.4% | 0.109% | Release 1.0 run |
+| Static drop, top, sign-off power | at most 1.2% | 0.636% | Release 1.0 run |
+| Static drop at 1.25 times sustained power | at most 2% per rail, levels added | partition 0.16% VDD, 0.18% VSS; top 0.99% VDD, 1.03% VSS; added 1.15% and 1.21% | Release 1.0 run |
+| Current density at 1.25 times sustained power | under 60% of the DC limit | no segment over; worst 74.6% of that bar (top, VDD Metal1 rail in the strip), partition worst 57.8% | Release 1.0 run |
+| MBIST on the flat hand-off netlist | passes, planted fault fails | all 28 macros ran, `MBIST_FAIL` 0; a stuck bit reads 0x00008000 | Release 1.0 run |
+| Scan chains | 8 per pipe, 8 in the strip | 40 chains, 55,699 flops, longest 1,511, each shifts its pattern | Release 1.0 run |
+| Equivalence of the last netlists with the RTL | equivalent | both levels, from reset, every point compared | Release 1.0 run |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | 100% of 30, 100% of 20 | Release 1.0 run |
+| Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 86.7% of 30, 90% of 20 | Release 1.0 run |
+| DRC and LVS, both levels | no violation | 0 DRC violations (main rules), LVS clean | Release 1.0 run |
 | Protocol models | pass within 5 minutes each | 87 s and 81 s, six planted faults found | Uklune-TFE protocol models, last run |
 
-## Building and testing
+## Status
+
+Release 1.0, commit `9415e63`, is signed off at both levels for release.
+From a fresh clone of that commit with an empty `build/`, `make signoff`
+ended with both levels SIGNOFF PASS under the release bars (`signoff run
+--release`): the partition `tfe_pipe` with 30 checks passed and the top `tfe`
+with 32, the record check of each holding every main figure within 2% of
+`runs/signoff.csv`. A release run can't write that file, so it holds the
+figures that the closure sign-off recorded (Closure sign-off from a clean
+checkout); the release run's figures equal them to the file's six
+significant digits. `signoff/pending` is empty, so no item was open. Every
+project check passed on the same run: scan shift, four-state reset, flat
+MBIST, equivalence, utilization, drop and current density at 1.25 times the
+sustained run's power at both levels, flat timing in every mode at both
+corners, and the worst-path lists. `make handoff` then wrote the 36 files of
+the hand-off, every report ending PASS (record Release 1.0 run).
+
+Still open or at a margin, none of them a failed check: the top's flat clock
+skew with derates is 0.60 ns against the 0.6 ns skew limit (the plan measures
+skew without derates, 0.36 ns), and 0.61 ns on the hand-off's nominal
+parasitics; the partition's mutation draw is at its bar, 26 of 30; and the
+equivalence check gave no answer within 900 s for a planted AND2 swapped for
+an OR2 behind the gather stage, which the tools folder's README lists. The
+RTL is frozen at commit `9703bd9`, the last change to `rtl/` (record RTL
+freeze).
+
+## Building, testing, signing off and the hand-off
 
 The test command, which `.ci/run` calls, is
 
@@ -73,9 +86,32 @@ levels, its mutation check, synthesis, the layout flow at full size at both
 levels as far as it goes, the early sign-off of each level on the DEF that
 it placed, the floorplan check and its planted faults, the netlist checks,
 the equivalence of each level's last netlist with the RTL and a planted
-fault in each, utilization, the hand-off views, flat timing and its planted fault,
-and RTL coverage with its planted misses.
-It prints `N passed, N failed` at the end.
+fault in each, utilization, the hand-off views, flat timing and its planted
+fault, and RTL coverage with its planted misses. It prints `N passed,
+N failed` at the end.
+
+To sign off and build the hand-off, as the release run did:
+
+    make signoff THREADS=8 SIGNOFF_JOBS=7
+    make handoff THREADS=8
+
+`make signoff` synthesizes and lays out both levels if they are out of date,
+runs the whole sign-off of the partition and then of the top under the
+release bars, and then the project's own checks on sign-off's output: the
+netlist checks, equivalence, utilization, the drop and current density of
+both levels, flat timing on sign-off's netlists and parasitics, and the worst
+paths of both runs. It ends with one line that says whether everything
+passed. `make signoff RELEASE=0` runs the working sign-off instead, which
+adds the kit's extra DRC rules and writes its figures to `runs/signoff.csv`.
+In the release run the whole target took 9,997 s (2 h 47 min) on this
+machine, and `make handoff` 121 s after it. Run one whole sign-off at a time: two side by side ran this machine out of
+memory in a DRC deck (Top sign-off, first whole run).
+
+`make handoff` writes the views and reports of both levels into
+`build/handoff/` with a manifest of SHA-256 digests. The hand-off guide
+(Hand-off views, reports and flat timing) describes every file and how each
+report is made, and the integration notes (Uklune-TFE integration notes)
+tell a chip integrator how to place, supply, clock and test `tfe`.
 
 Other targets:
 
@@ -90,14 +126,13 @@ Other targets:
 | `make equivalence`, `make equivalence-test` | Proves each level's last netlist equal to the RTL (`make equivalence-pipe` or `make equivalence-top` for one level); plants an inverter in each level's netlist that must be found |
 | `make coverage`, `make coverage-test` | RTL line and branch coverage against 90%; plants misses that must fail it |
 | `make utilization`, `make utilization-test` | Utilization of the partition's core and of the top's strip, each within two points of 62%; plants an over-filled and an under-filled top that must fail it |
-| `make handoff` | Writes the hand-off of both levels into `build/handoff/`: views, the drop, current density, equivalence, MBIST and scan reports, and the manifest (hand-off guide); needs both levels' whole sign-off runs |
+| `make handoff` | Writes the hand-off of both levels into `build/handoff/`: views, the drop, current density, equivalence, MBIST and scan reports, and the manifest; needs both levels' whole sign-off runs |
 | `make handoff-views` | Writes the views alone, as CI does |
 | `make flat-timing`, `make flat-timing-test` | Times the top with its four partitions flat in every mode at the slow and fast corners, with insertion and skew |
 | `make power-checks LEVEL=tfe_pipe` (or `tfe`), `make power-checks-test` | Scaled static drop and supply current density from a whole sign-off run's output |
-| `make signoff` | Rebuilds both levels to GDS, runs the whole sign-off of the partition and then of the top, then the netlist checks, equivalence, utilization, the power checks of both levels, flat timing on sign-off's netlists and parasitics, and the worst paths of both runs |
-
-Run one whole sign-off at a time: two side by side ran this machine out of
-memory in a DRC deck (Top sign-off, first whole run).
+| `make worst-paths` | Lists the five worst setup and hold paths of each level's sign-off run, with depth and floorplan region |
+| `make pictures` | Draws the pictures in `doc/images/` from the final layouts |
+| `make signoff` | Everything above that signs the design off, as described |
 
 A stage reruns only when the content of its inputs changes. `build/` may be
 a link to a folder elsewhere.
@@ -106,7 +141,70 @@ a link to a folder elsewhere.
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only its SIGNOFF PASS signs a level off. Synthesis, layout, simulation and the
-equivalence check run on the tools listed in the tools folder's README, which
-is the only place that names them. OpenROAD draws the layout pictures, KLayout merges
-the GDS, and `rumur` (a Debian package) checks the protocol models. The PDK is
-IHP SG13G2 as installed under `$PDK_ROOT`.
+equivalence check run on the tools listed in the tools folder's README
+(Tools), which is the only place that names them, with their versions and
+the steps that each runs. OpenROAD draws the layout pictures, KLayout
+merges the GDS, and `rumur` (a Debian package) checks the protocol models. The PDK is IHP SG13G2 as installed under `$PDK_ROOT`.
+
+## Release 1.0
+
+Release 1.0 is commit `9415e63` on `main`. Its figures come from the
+release record (Release 1.0 run), and the commits after it change only the
+documents, the records and the pictures. The hand-off that chip integration takes is what
+`make handoff` writes from that commit: for each level the GDS, the LEF
+abstract, Liberty and SPEF at three corners, the netlists with and without
+supplies, the constraints of each mode, and the drop, current density and
+equivalence reports; for the top also the MBIST and scan shift reports; and a
+manifest of SHA-256 digests. Generated files are not committed; the views are
+rebuilt from the committed sources, and the layouts repeat exactly (both
+levels' final DEF files were byte for byte those of the closure sign-off).
+
+Release 1.0 does not include, or did not check:
+
+* The kit's extra DRC rules: the release bars leave them out at either
+  level's size. They ran on the same layouts, with no marker, in the closure
+  sign-off (Closure sign-off from a clean checkout).
+* Metal density and fill: no fill is drawn and density was not checked; both
+  are the chip's.
+* A pad ring, seal ring, package or bumps: drop and current stop at the ten
+  supply taps, which are taken as ideal sources.
+* Corner parasitics in the hand-off: the kit's extraction rules are nominal,
+  so the three SPEF files of a level are equal. Sign-off scales capacitance by
+  1.12 and 0.88 at its slow and fast corners.
+* Paths inside a partition at the top's level: the top's views see them only
+  through the partition's views; flat timing (`make flat-timing`) covers them.
+* Test patterns and a scan description: the chains were traced in the
+  netlist and only shifting was simulated; capture and ATPG were not run.
+* MBIST at speed: the MBIST simulation has no delays, and at-speed operation
+  rests on static timing in the `mbist` mode.
+* Glitch power: sign-off's activity comes from a run without cell delays.
+* The `reg_clk` tree in flat timing: its insertion and skew were not
+  measured flat.
+* The protocol models, which need `rumur` and run in neither CI nor
+  `make signoff`; their figures are from their last run.
+* A stricter antenna deck, which counts a diode only on the net that it
+  protects, was run by hand once on the release's top GDS (with the four
+  partitions in it) and found no marker in 31 minutes; a planted 120 um2
+  Metal1 plate on an inverter's input gave 14 markers. It is not part of
+  `make signoff`.
+* Silicon: nothing has been fabricated or measured.
+
+## Layout
+
+The partition `tfe_pipe`, as placed four times in `tfe` (release 1.0 run):
+
+![Routed partition, release 1.0](doc/images/tfe_pipe.png)
+
+The strip between `u_pipe1` and `u_pipe2`, with its standard cells in grey
+and the fill buffer's four two-port macros in the middle; the supply grid
+and the filler cells are left out of this picture (release 1.0 run):
+
+![The top's strip and its fill buffer, release 1.0](doc/images/tfe_strip.png)
+
+## Documents
+
+The documents are in `doc/`: the plan with its floorplan, clocking, power and
+budgets, the interface specification of every port and register, the
+integration notes, the hand-off guide, the design review table and the
+protocol models. Each run that decided something has a record in `runs/`,
+listed in its table of runs.
