@@ -78,6 +78,11 @@ whole draw and 95 and 97 of the control draw, analysed in the record Mutant
 survivors of the first signed-off draws. The draw over all modules is at its
 bar, 26 of 30.
 
+The partition's three timing views are written one corner a session, so that
+the fast view does not take the slow corner's clock-to-output. In this run's views the least clock-to-output
+of the 986 rising-edge arcs (first table entry) is 1.880 ns slow, 1.209 ns
+typical and 0.832 ns fast.
+
 Top
 ---
 
