@@ -36,8 +36,9 @@ Layout
 Both levels' final DEF files are byte for byte those of the closure sign-off
 (Closure sign-off from a clean checkout): SHA-256 ``587cb6e0559b...`` for
 ``tfe_pipe.def`` and ``5191b7c3349a...`` for ``tfe.def``. The layout
-flow, with its thread counts pinned, repeats exactly from the same commit
-of the RTL and scripts.
+flow, with its thread counts pinned, repeated both layouts exactly, although
+since the closure sign-off its calls of the router's own commands go through
+the procedures of the tools folder.
 
 Partition
 ---------
