@@ -12,11 +12,15 @@ module tfe_data_stage
   input  logic [7:0]            ahead_even_index,
   input  logic                  ahead_odd_valid,
   input  logic [7:0]            ahead_odd_index,
+  input  logic [1:0]            ahead_even_banks,
+  input  logic [1:0]            ahead_odd_banks,
 
   input  logic                  push_valid,
   input  beat_t                 push_beat,
   input  logic                  push_even_hit,
   input  logic                  push_odd_hit,
+  input  logic [1:0]            push_even_banks,
+  input  logic [1:0]            push_odd_banks,
   output logic                  queue_ready,
 
   input  logic                  fill_valid,
@@ -71,9 +75,11 @@ module tfe_data_stage
   logic       head_even_valid;
   logic       head_even_hit;
   logic [7:0] head_even_index;
+  logic [1:0] head_even_banks;
   logic       head_odd_valid;
   logic       head_odd_hit;
   logic [7:0] head_odd_index;
+  logic [1:0] head_odd_banks;
   probe_t     head_probe;
   logic       issue;
   logic       speculation_taken;
@@ -85,6 +91,8 @@ module tfe_data_stage
     .push_beat       (push_beat),
     .push_even_hit   (push_even_hit),
     .push_odd_hit    (push_odd_hit),
+    .push_even_banks (push_even_banks),
+    .push_odd_banks  (push_odd_banks),
     .push_keep       (!speculation_taken),
     .queue_ready     (queue_ready),
     .pop             (issue),
@@ -98,6 +106,8 @@ module tfe_data_stage
     .head_odd_valid  (head_odd_valid),
     .head_odd_hit    (head_odd_hit),
     .head_odd_index  (head_odd_index),
+    .head_even_banks (head_even_banks),
+    .head_odd_banks  (head_odd_banks),
     .head_probe      (head_probe)
   );
 
@@ -122,9 +132,9 @@ module tfe_data_stage
 
   // Issue stage registers
   logic       issue_valid;
-  logic       issue_even_enable;
+  logic [1:0] issue_even_banks;
   logic       issue_even_write;
-  logic       issue_odd_enable;
+  logic [1:0] issue_odd_banks;
   logic       issue_odd_write;
   logic       issue_odd_second;
   logic       issue_first;
@@ -206,17 +216,18 @@ module tfe_data_stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-      issue_even_enable <= 1'b0;
+      issue_even_banks <= 2'b00;
       issue_even_write <= 1'b0;
-      issue_odd_enable <= 1'b0;
+      issue_odd_banks <= 2'b00;
       issue_odd_write <= 1'b0;
       issue_odd_second <= 1'b0;
       issue_fills <= 2'd0;
     end else begin
       issue_valid <= issue;
-      issue_even_enable <= issue && head_even_valid;
+      // Read only the banks whose blocks the beat's texels use, and write both with a fill
+      issue_even_banks <= (issue && head_even_valid) ? (head_even_miss ? 2'b11 : head_even_banks) : 2'b00;
       issue_even_write <= issue && head_even_miss;
-      issue_odd_enable <= issue && head_odd_valid;
+      issue_odd_banks <= (issue && head_odd_valid) ? (head_odd_miss ? 2'b11 : head_odd_banks) : 2'b00;
       issue_odd_write <= issue && head_odd_miss;
       issue_odd_second <= issue && head_even_miss && head_odd_miss;
       issue_fills <= issue ? head_fills : 2'd0;
@@ -236,18 +247,27 @@ module tfe_data_stage
   end
 
   // Bank pins: the issued beat, else a speculative read of the beat ahead
-  logic        even_enable;
+  // A beat read ahead while the queue holds a beat is never taken, because
+  // the queue's head or its issue still occupies the next cycle, so no
+  // speculative read is made then.
+  logic        speculate;
+  logic [1:0]  even_enable;
   logic        even_write;
   logic [7:0]  even_address;
-  logic        odd_enable;
+  logic [1:0]  odd_enable;
   logic        odd_write;
   logic [7:0]  odd_address;
   logic [127:0] odd_fill;
 
-  assign even_enable = !bist_mode && (issue_valid ? issue_even_enable : (ahead_valid && ahead_even_valid));
+  assign speculate = ahead_valid && !head_valid;
+  assign even_enable = bist_mode ? 2'b00
+                     : issue_valid ? issue_even_banks
+                     : ((speculate && ahead_even_valid) ? ahead_even_banks : 2'b00);
   assign even_write = issue_even_write;
   assign even_address = issue_valid ? issue_even_index : ahead_even_index;
-  assign odd_enable = !bist_mode && (issue_valid ? issue_odd_enable : (ahead_valid && ahead_odd_valid));
+  assign odd_enable = bist_mode ? 2'b00
+                    : issue_valid ? issue_odd_banks
+                    : ((speculate && ahead_odd_valid) ? ahead_odd_banks : 2'b00);
   assign odd_write = issue_odd_write;
   assign odd_address = issue_valid ? issue_odd_index : ahead_odd_index;
   assign odd_fill = issue_odd_second ? fill_second : fill_first;
@@ -260,7 +280,7 @@ module tfe_data_stage
   tfe_sram_256x64 u_even_bank0 (
     .clk             (clk),
     .bist_clk        (bist_clk),
-    .enable          (even_enable),
+    .enable          (even_enable[0]),
     .write           (even_write),
     .address         (even_address),
     .write_data      (fill_first[63:0]),
@@ -275,7 +295,7 @@ module tfe_data_stage
   tfe_sram_256x64 u_even_bank1 (
     .clk             (clk),
     .bist_clk        (bist_clk),
-    .enable          (even_enable),
+    .enable          (even_enable[1]),
     .write           (even_write),
     .address         (even_address),
     .write_data      (fill_first[127:64]),
@@ -290,7 +310,7 @@ module tfe_data_stage
   tfe_sram_256x64 u_odd_bank0 (
     .clk             (clk),
     .bist_clk        (bist_clk),
-    .enable          (odd_enable),
+    .enable          (odd_enable[0]),
     .write           (odd_write),
     .address         (odd_address),
     .write_data      (odd_fill[63:0]),
@@ -305,7 +325,7 @@ module tfe_data_stage
   tfe_sram_256x64 u_odd_bank1 (
     .clk             (clk),
     .bist_clk        (bist_clk),
-    .enable          (odd_enable),
+    .enable          (odd_enable[1]),
     .write           (odd_write),
     .address         (odd_address),
     .write_data      (odd_fill[127:64]),
@@ -321,33 +341,37 @@ module tfe_data_stage
   logic       speculation_valid;
   logic       speculation_even_valid;
   logic [7:0] speculation_even_index;
+  logic [1:0] speculation_even_banks;
   logic       speculation_odd_valid;
   logic [7:0] speculation_odd_index;
-  logic       even_read_pending;
-  logic       odd_read_pending;
+  logic [1:0] speculation_odd_banks;
+  logic [1:0] even_read_pending;
+  logic [1:0] odd_read_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       speculation_valid <= 1'b0;
       speculation_even_valid <= 1'b0;
       speculation_odd_valid <= 1'b0;
-      even_read_pending <= 1'b0;
-      odd_read_pending <= 1'b0;
+      even_read_pending <= 2'b00;
+      odd_read_pending <= 2'b00;
     end else begin
-      speculation_valid <= !issue_valid && ahead_valid && !bist_mode;
+      speculation_valid <= !issue_valid && speculate && !bist_mode;
       if (!issue_valid) begin
         speculation_even_valid <= ahead_even_valid;
         speculation_odd_valid <= ahead_odd_valid;
       end
-      even_read_pending <= even_enable && !even_write;
-      odd_read_pending <= odd_enable && !odd_write;
+      even_read_pending <= even_write ? 2'b00 : even_enable;
+      odd_read_pending <= odd_write ? 2'b00 : odd_enable;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!issue_valid) begin
       speculation_even_index <= ahead_even_index;
+      speculation_even_banks <= ahead_even_banks;
       speculation_odd_index <= ahead_odd_index;
+      speculation_odd_banks <= ahead_odd_banks;
     end
   end
 
@@ -385,7 +409,9 @@ module tfe_data_stage
   assign speculation_match = (push_beat.even_valid == speculation_even_valid)
                           && (push_beat.odd_valid == speculation_odd_valid)
                           && (!speculation_even_valid || push_beat.even_index == speculation_even_index)
-                          && (!speculation_odd_valid || push_beat.odd_index == speculation_odd_index);
+                          && (!speculation_odd_valid || push_beat.odd_index == speculation_odd_index)
+                          && ((push_even_banks & ~speculation_even_banks) == 2'b00)
+                          && ((push_odd_banks & ~speculation_odd_banks) == 2'b00);
   assign push_all_hit = (!push_beat.even_valid || push_even_hit) && (!push_beat.odd_valid || push_odd_hit);
   assign speculation_taken = push_valid && speculation_valid && speculation_match && push_all_hit
                           && !head_valid && !issue_valid
@@ -398,12 +424,16 @@ module tfe_data_stage
   logic [63:0] odd_bank1_out;
 
   always_ff @(posedge clk) begin
-    if (even_read_pending || bist_mode) begin
+    if (even_read_pending[0] || bist_mode) begin
       even_bank0_out <= even_bank0_data;
+    end
+    if (even_read_pending[1] || bist_mode) begin
       even_bank1_out <= even_bank1_data;
     end
-    if (odd_read_pending || bist_mode) begin
+    if (odd_read_pending[0] || bist_mode) begin
       odd_bank0_out <= odd_bank0_data;
+    end
+    if (odd_read_pending[1] || bist_mode) begin
       odd_bank1_out <= odd_bank1_data;
     end
   end

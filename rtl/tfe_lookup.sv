@@ -17,12 +17,16 @@ module tfe_lookup
   output beat_t                 push_beat,
   output logic                  push_even_hit,
   output logic                  push_odd_hit,
+  output logic [1:0]            push_even_banks,
+  output logic [1:0]            push_odd_banks,
 
   output logic                  ahead_valid,
   output logic                  ahead_even_valid,
   output logic [INDEX_BITS-1:0] ahead_even_index,
   output logic                  ahead_odd_valid,
   output logic [INDEX_BITS-1:0] ahead_odd_index,
+  output logic [1:0]            ahead_even_banks,
+  output logic [1:0]            ahead_odd_banks,
 
   output logic                  even_miss,
   output logic [LINE_BITS-1:0]  even_miss_line,
@@ -47,6 +51,12 @@ module tfe_lookup
   beat_t read_beat;
   logic  compare_valid;
   beat_t compare_beat;
+
+  // Banks that each stage's beat reads in each cache
+  logic [1:0] read_even_banks;
+  logic [1:0] read_odd_banks;
+  logic [1:0] compare_even_banks;
+  logic [1:0] compare_odd_banks;
 
   // Stall both caches together
   // Every term is registered state, so the next beat's tag read can depend
@@ -75,9 +85,13 @@ module tfe_lookup
   always_ff @(posedge clk) begin
     if (advance && beat_valid) begin
       read_beat <= beat;
+      read_even_banks <= beat_banks(beat.probe, beat.number, 1'b0);
+      read_odd_banks <= beat_banks(beat.probe, beat.number, 1'b1);
     end
     if (advance && read_valid) begin
       compare_beat <= read_beat;
+      compare_even_banks <= read_even_banks;
+      compare_odd_banks <= read_odd_banks;
     end
   end
 
@@ -146,6 +160,8 @@ module tfe_lookup
   assign push_beat = compare_beat;
   assign push_even_hit = !even_compare_miss;
   assign push_odd_hit = !odd_compare_miss;
+  assign push_even_banks = compare_even_banks;
+  assign push_odd_banks = compare_odd_banks;
 
   // Send misses, even cache first
   assign even_miss = push_valid && even_compare_miss;
@@ -159,6 +175,8 @@ module tfe_lookup
   assign ahead_even_index = stall ? compare_beat.even_index : read_beat.even_index;
   assign ahead_odd_valid = stall ? compare_beat.odd_valid : read_valid && read_beat.odd_valid;
   assign ahead_odd_index = stall ? compare_beat.odd_index : read_beat.odd_index;
+  assign ahead_even_banks = stall ? compare_even_banks : read_even_banks;
+  assign ahead_odd_banks = stall ? compare_odd_banks : read_odd_banks;
 
   assign clearing = even_clearing || odd_clearing;
   assign idle = !read_valid && !compare_valid && even_idle && odd_idle;

@@ -173,13 +173,22 @@ module tfe_mbist_engine #(
       bist_mode <= 1'b0;
       bist_enable <= 1'b0;
       bist_write <= 1'b0;
-      bist_address <= 8'd0;
-      bist_write_data <= 64'd0;
     end else begin
       bist_clk_enable <= (state != IDLE);
       bist_mode <= (state == MODE_ON) || (state == MARCH) || (state == MODE_OFF && guard == 2'd0);
       bist_enable <= (state == MARCH);
       bist_write <= (state == MARCH) && op_write;
+    end
+  end
+
+  // Hold the address, data and expected values while no run is on
+  // The macros and the compare read them only in MARCH and in the cycles
+  // after it, and the run's first cycle out of IDLE loads them again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_address <= 8'd0;
+      bist_write_data <= 64'd0;
+    end else if (state != IDLE) begin
       bist_address <= address;
       bist_write_data <= op_value ? ~pattern : pattern;
     end
@@ -196,17 +205,23 @@ module tfe_mbist_engine #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expect_0 <= 64'd0;
-      expect_1 <= 64'd0;
-      expect_2 <= 64'd0;
       check_1 <= 1'b0;
       check_2 <= 1'b0;
     end else begin
+      check_1 <= bist_enable && !bist_write;
+      check_2 <= check_1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expect_0 <= 64'd0;
+      expect_1 <= 64'd0;
+      expect_2 <= 64'd0;
+    end else if (state != IDLE) begin
       expect_0 <= read_value ? ~pattern : pattern;
       expect_1 <= expect_0;
       expect_2 <= expect_1;
-      check_1 <= bist_enable && !bist_write;
-      check_2 <= check_1;
     end
   end
 

@@ -103,11 +103,15 @@ module tfe_pipe
   beat_t                 push_beat;
   logic                  push_even_hit;
   logic                  push_odd_hit;
+  logic [1:0]            push_even_banks;
+  logic [1:0]            push_odd_banks;
   logic                  ahead_valid;
   logic                  ahead_even_valid;
   logic [INDEX_BITS-1:0] ahead_even_index;
   logic                  ahead_odd_valid;
   logic [INDEX_BITS-1:0] ahead_odd_index;
+  logic [1:0]            ahead_even_banks;
+  logic [1:0]            ahead_odd_banks;
   logic                  even_miss;
   logic [LINE_BITS-1:0]  even_miss_line;
   logic                  odd_miss;
@@ -127,11 +131,15 @@ module tfe_pipe
     .push_beat           (push_beat),
     .push_even_hit       (push_even_hit),
     .push_odd_hit        (push_odd_hit),
+    .push_even_banks     (push_even_banks),
+    .push_odd_banks      (push_odd_banks),
     .ahead_valid         (ahead_valid),
     .ahead_even_valid    (ahead_even_valid),
     .ahead_even_index    (ahead_even_index),
     .ahead_odd_valid     (ahead_odd_valid),
     .ahead_odd_index     (ahead_odd_index),
+    .ahead_even_banks    (ahead_even_banks),
+    .ahead_odd_banks     (ahead_odd_banks),
     .even_miss           (even_miss),
     .even_miss_line      (even_miss_line),
     .odd_miss            (odd_miss),
@@ -164,10 +172,14 @@ module tfe_pipe
     .ahead_even_index (ahead_even_index),
     .ahead_odd_valid  (ahead_odd_valid),
     .ahead_odd_index  (ahead_odd_index),
+    .ahead_even_banks (ahead_even_banks),
+    .ahead_odd_banks  (ahead_odd_banks),
     .push_valid       (push_valid),
     .push_beat        (push_beat),
     .push_even_hit    (push_even_hit),
     .push_odd_hit     (push_odd_hit),
+    .push_even_banks  (push_even_banks),
+    .push_odd_banks   (push_odd_banks),
     .queue_ready      (queue_ready),
     .fill_valid       (local_fill_valid),
     .fill_data        (local_fill_data),

@@ -55,4 +55,23 @@ package tfe_pkg;
     probe_t                  probe;
   } beat_t;
 
+  // Banks of one level's line that a beat's texels read, bank 1 in bit 1
+  // A BC1 block sits in one bank, by its column in the pair, and a BC2 or
+  // BC3 block fills both.
+  function automatic logic [1:0] beat_banks(input probe_t probe, input logic [1:0] number,
+                                            input logic odd_level);
+    logic [1:0] banks;
+    banks = 2'b00;
+    for (int j = 0; j < 8; j++) begin
+      if (((j < 4) == (probe.fine_odd == odd_level)) && (probe.texel[j].beat == number)) begin
+        if (probe.format == FORMAT_BC1) begin
+          banks[probe.texel[j].half] = 1'b1;
+        end else begin
+          banks = 2'b11;
+        end
+      end
+    end
+    return banks;
+  endfunction
+
 endpackage

@@ -9,6 +9,8 @@ module tfe_probe_queue
   input  beat_t      push_beat,
   input  logic       push_even_hit,
   input  logic       push_odd_hit,
+  input  logic [1:0] push_even_banks,
+  input  logic [1:0] push_odd_banks,
   input  logic       push_keep,
   output logic       queue_ready,
 
@@ -23,6 +25,8 @@ module tfe_probe_queue
   output logic       head_odd_valid,
   output logic       head_odd_hit,
   output logic [7:0] head_odd_index,
+  output logic [1:0] head_even_banks,
+  output logic [1:0] head_odd_banks,
   output probe_t     head_probe
 );
 
@@ -41,9 +45,11 @@ module tfe_probe_queue
     logic                  even_valid;
     logic                  even_hit;
     logic [INDEX_BITS-1:0] even_index;
+    logic [1:0]            even_banks;
     logic                  odd_valid;
     logic                  odd_hit;
     logic [INDEX_BITS-1:0] odd_index;
+    logic [1:0]            odd_banks;
     probe_t                probe;
   } entry_t;
 
@@ -70,9 +76,11 @@ module tfe_probe_queue
   assign incoming.even_valid = push_beat.even_valid;
   assign incoming.even_hit = push_even_hit;
   assign incoming.even_index = push_beat.even_index;
+  assign incoming.even_banks = push_even_banks;
   assign incoming.odd_valid = push_beat.odd_valid;
   assign incoming.odd_hit = push_odd_hit;
   assign incoming.odd_index = push_beat.odd_index;
+  assign incoming.odd_banks = push_odd_banks;
 
   // The beat count is not needed after the tag stage, so it is not stored
   always_comb begin
@@ -131,9 +139,11 @@ module tfe_probe_queue
   assign head_even_valid = head.even_valid;
   assign head_even_hit = head.even_hit;
   assign head_even_index = head.even_index;
+  assign head_even_banks = head.even_banks;
   assign head_odd_valid = head.odd_valid;
   assign head_odd_hit = head.odd_hit;
   assign head_odd_index = head.odd_index;
+  assign head_odd_banks = head.odd_banks;
   assign head_probe = head.probe;
 
 endmodule
