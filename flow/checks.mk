@@ -140,3 +140,50 @@ worst-paths-test:
 	  echo "worst-paths-test: $$fault fails: $$(grep -m1 '^FAIL' $$log)"; \
 	done
 	@echo "worst-paths-test: every case failed as expected"
+
+# Power of both signed-off levels by group and by unit
+# The top's partitions count with the power of the partition's own run, as
+# in the sign-off total. BREAKDOWN_BASE names another run's breakdown folder
+# to print beside this one.
+BREAKDOWN_RUNS ?= build/signoff/tfe_pipe build/signoff/tfe
+BREAKDOWN := build/power/breakdown
+POWER_BREAKDOWN := $(PYTHON) scripts/power_breakdown.py
+
+.PHONY: power-breakdown power-breakdown-test
+power-breakdown:
+	@for run in $(BREAKDOWN_RUNS); do \
+	  level=$$(basename $$run); \
+	  $(POWER_BREAKDOWN) report --out $$run --to $(BREAKDOWN)/$$level || exit 1; \
+	  if [ -n "$(BREAKDOWN_BASE)" ]; then \
+	    $(POWER_BREAKDOWN) compare $(BREAKDOWN_BASE)/$$level $(BREAKDOWN)/$$level --names base this || exit 1; \
+	  fi; \
+	done
+
+# See the breakdown fail on damaged copies of the partition's power report
+# A case passes only when the breakdown fails with its own line and the
+# untouched report does not give that line.
+BREAKDOWN_TEST_RUN := $(firstword $(BREAKDOWN_RUNS))
+BREAKDOWN_FAULTS := truncate:'the instances add up to' \
+  header:'has the header' \
+  number:'does not parse' \
+  missing:'instances.tsv is missing'
+power-breakdown-test:
+	@mkdir -p build/power/breakdown-test
+	@$(POWER_BREAKDOWN) report --out $(BREAKDOWN_TEST_RUN) --to build/power/breakdown-test/untouched \
+	  > build/power/breakdown-test/untouched.log 2>&1 || \
+	  { echo "power-breakdown-test: the untouched report already fails"; tail -n 3 build/power/breakdown-test/untouched.log; exit 1; }
+	@for case in $(BREAKDOWN_FAULTS); do \
+	  fault=$${case%%:*}; expected=$${case#*:}; copy=build/power/breakdown-test/$$fault; log=$$copy.log; \
+	  $(POWER_BREAKDOWN) plant --out $(BREAKDOWN_TEST_RUN) --fault $$fault --to $$copy || exit 1; \
+	  if $(POWER_BREAKDOWN) report --out $$copy --to $$copy/tables > $$log 2>&1; then \
+	    echo "power-breakdown-test: the $$fault report passed"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL breakdown: .*$$expected" $$log; then \
+	    echo "power-breakdown-test: the $$fault report did not fail as expected"; tail -n 3 $$log; exit 1; \
+	  fi; \
+	  if grep -q "$$expected" build/power/breakdown-test/untouched.log; then \
+	    echo "power-breakdown-test: the untouched report already fails as $$fault should"; exit 1; \
+	  fi; \
+	  echo "power-breakdown-test: $$fault fails: $$(grep -m1 '^FAIL' $$log)"; \
+	done
+	@echo "power-breakdown-test: every case failed as expected"
