@@ -152,8 +152,10 @@ set_propagated_clock [all_clocks]
 
 # Find the mode's clocks and the sinks that each one reaches
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-if {[lsearch -exact $clocks clk] < 0} {
-  fail_now "clocks: the constraints of $mode define no clock clk"
+foreach clock {clk reg_clk} {
+  if {[lsearch -exact $clocks $clock] < 0} {
+    lappend failures "clocks: the constraints of $mode define no clock $clock"
+  }
 }
 foreach clock $clocks {
   if {[llength [all_registers -clock $clock -clock_pins]] == 0} {
@@ -171,65 +173,115 @@ if {abs($setup) > 1e6 || abs($hold) > 1e6} {
   fail_now "timing: no constrained path (setup $setup ns, hold $hold ns)"
 }
 
-# Collect the register clock pins of clk and the clock pins of every macro
-set sinks [all_registers -clock clk -clock_pins]
+# Collect the macros' clock pins that clock no register, such as the BIST clocks
+set macro_pins {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *] {
   foreach pin [get_pins -of_objects $cell -filter "direction == input && is_clock == 1"] {
     if {![get_property $pin is_register_clock]} {
-      lappend sinks $pin
+      lappend macro_pins $pin
     }
   }
 }
 
-# Read the earliest and latest arrival of the rising clk edge at each sink
-# A sink that clk does not reach, such as a register behind a clock gate whose
-# enable is tied off in this mode, is counted and left out.
-set early_arrivals {}
-set late_arrivals {}
-set unreached 0
-set ranges [dict create]
-foreach pin $sinks {
-  with_output_to_variable text {report_arrival -digits 4 $pin}
-  if {[string trim $text] eq ""} {
-    incr unreached
-    continue
+# Name the clock in every line but clk's, which keep the form that the run
+# records quote
+proc clock_label {clock} {
+  if {$clock eq "clk"} {
+    return ""
   }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    fail_now "tree: the arrival at [get_full_name $pin] can't be read: [string trim $text]"
-  }
-  lappend early_arrivals $early
-  lappend late_arrivals $late
-  set part [lindex [split [get_full_name $pin] /] 0]
-  if {[lsearch -exact $pipes $part] < 0} {
-    set part strip
-  }
-  dict lappend ranges $part $late
+  return "$clock "
 }
-if {[llength $late_arrivals] == 0} {
-  fail_now "tree: clk reaches none of its [llength $sinks] sinks"
+
+# Read the earliest and latest arrival of the clock's rising edge at each of
+# its sinks, and print their range in each part of the design
+# A sink that the clock does not reach, such as a register behind a clock gate
+# whose enable is tied off in this mode, is counted and left out. A macro pin
+# that no clock reaches is counted with clk, which clocks every macro.
+proc measure_tree {clock parts} {
+  set sinks [all_registers -clock $clock -clock_pins]
+  foreach pin $::macro_pins {
+    set reaching [lmap other [get_property $pin clocks] {get_name $other}]
+    if {[lsearch -exact $reaching $clock] >= 0 || ($clock eq "clk" && [llength $reaching] == 0)} {
+      lappend sinks $pin
+    }
+  }
+
+  set early_arrivals {}
+  set late_arrivals {}
+  set unreached 0
+  set ranges [dict create]
+  foreach pin $sinks {
+    with_output_to_variable text {report_arrival -digits 4 $pin}
+    if {[string trim $text] eq ""} {
+      incr unreached
+      continue
+    }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      fail_now "tree: the arrival of $clock at [get_full_name $pin] can't be read: [string trim $text]"
+    }
+    lappend early_arrivals $early
+    lappend late_arrivals $late
+    set part [lindex [split [get_full_name $pin] /] 0]
+    if {[lsearch -exact $::pipes $part] < 0} {
+      set part strip
+    }
+    dict lappend ranges $part $late
+  }
+  if {[llength $late_arrivals] == 0} {
+    lappend ::failures "tree: $clock reaches none of its [llength $sinks] sinks"
+    return {}
+  }
+  foreach part $parts {
+    if {![dict exists $ranges $part]} {
+      lappend ::failures "tree: $clock reaches no sink in $part"
+    }
+  }
+
+  set detail "flat: $::mode $::corner [clock_label $clock]tree:"
+  dict for {part lates} $ranges {
+    append detail [format " %s %.2f to %.2f ns," $part [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
+  }
+  puts [format "%s %d sinks, %d not reached" $detail [llength $late_arrivals] $unreached]
+
+  # Insertion is the latest arrival, skew the spread of the latest arrivals,
+  # and the spread with derates runs from the earliest early arrival
+  set insertion [tcl::mathfunc::max {*}$late_arrivals]
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$late_arrivals]}]
+  set derated [expr {$insertion - [tcl::mathfunc::min {*}$early_arrivals]}]
+  return [list $insertion $skew $derated]
 }
-foreach part [concat strip $pipes] {
-  if {![dict exists $ranges $part]} {
-    lappend failures "tree: clk reaches no sink in $part"
+
+# Measure every clock's tree
+# clk must reach the strip and every partition, and the other clocks the strip.
+set trees [dict create]
+foreach clock $clocks {
+  if {$clock eq "clk"} {
+    set parts [concat strip $pipes]
+  } else {
+    set parts strip
+  }
+  set figures [measure_tree $clock $parts]
+  if {[llength $figures] > 0} {
+    dict set trees $clock $figures
   }
 }
 stop_on_failures
 
-# Insertion is the latest arrival, skew the spread of the latest arrivals,
-# and the spread with derates runs from the earliest early arrival
-set insertion [tcl::mathfunc::max {*}$late_arrivals]
-set skew [expr {$insertion - [tcl::mathfunc::min {*}$late_arrivals]}]
-set derated [expr {$insertion - [tcl::mathfunc::min {*}$early_arrivals]}]
-set detail "flat: $mode $corner tree:"
-dict for {part lates} $ranges {
-  append detail [format " %s %.2f to %.2f ns," $part [tcl::mathfunc::min {*}$lates] [tcl::mathfunc::max {*}$lates]]
-}
-puts [format "%s %d sinks, %d not reached" $detail [llength $late_arrivals] $unreached]
-
+# Print the slack with clk's figures, and each other clock's figures below
+lassign [dict get $trees clk] insertion skew derated
 puts [format "flat: %s %s setup %.3f ns (%d failing) hold %.3f ns (%d failing) insertion %.2f ns skew %.2f ns (%.2f ns with derates)" \
   $mode $corner $setup $setup_failing $hold $hold_failing $insertion $skew $derated]
+foreach clock $clocks {
+  if {$clock ne "clk"} {
+    lassign [dict get $trees $clock] insertion skew derated
+    puts [format "flat: %s %s %s insertion %.2f ns skew %.2f ns (%.2f ns with derates)" \
+      $mode $corner $clock $insertion $skew $derated]
+  }
+}
 
 # Judge the figures
+# Every clock is held to the same limits, and its skew with derates to the
+# skew limit too.
 set insertion_limit $::env(FLAT_INSERTION_LIMIT)
 set skew_limit $::env(FLAT_SKEW_LIMIT)
 if {$setup < 0} {
@@ -238,10 +290,17 @@ if {$setup < 0} {
 if {$hold < 0} {
   lappend failures [format "hold: worst slack %.3f ns, %d ends failing" $hold $hold_failing]
 }
-if {$insertion > $insertion_limit} {
-  lappend failures [format "insertion: %.2f ns, at most %s ns" $insertion $insertion_limit]
-}
-if {$skew > $skew_limit} {
-  lappend failures [format "skew: %.2f ns, at most %s ns" $skew $skew_limit]
+foreach clock $clocks {
+  lassign [dict get $trees $clock] insertion skew derated
+  set label [clock_label $clock]
+  if {$insertion > $insertion_limit} {
+    lappend failures [format "%sinsertion: %.2f ns, at most %s ns" $label $insertion $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "%sskew: %.2f ns, at most %s ns" $label $skew $skew_limit]
+  }
+  if {$derated > $skew_limit} {
+    lappend failures [format "%sskew with derates: %.3f ns, at most %s ns" $label $derated $skew_limit]
+  }
 }
 stop_on_failures
