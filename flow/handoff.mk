@@ -297,11 +297,11 @@ FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_PIPE_NETLIST) \
   $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_SPEF_$(corner)) $(FLAT_PIPE_SPEF_$(corner))) \
   $(foreach mode,$(FLAT_MODES),$(FLAT_SDC_$(mode)))
 
-# $(1): mode, $(2): corner, $(3): pipe paths
+# $(1): mode, $(2): corner, $(3): pipe paths, $(4): settings that replace the above
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(FLAT_SDC_$(1)) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PIPE_NETLIST=$(FLAT_PIPE_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_PIPE_SPEF=$(FLAT_PIPE_SPEF_$(2)) FLAT_PIPE_PATHS='$(3)' \
-  FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+  FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) $(4) \
   $(PNR) scripts/flat_timing.tcl
 
 # One session, whose exit status the summary reads afterwards
@@ -333,6 +333,10 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLA
 
 # See the flat check fail when one read of the partition's parasitics names
 # the wrong instance, so that u_pipe3 keeps none
+# Then see the clock limits fail, each against an untouched session of the
+# same inputs: a skew limit just under clk's skew with derates and over its
+# skew, both limits just under reg_clk's figures, and reg_clk held at 0 so
+# that it reaches none of its sinks.
 flat-timing-test: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT)/test
 	@log=$(FLAT)/test/wrong_instance.log; \
@@ -343,3 +347,42 @@ flat-timing-test: $(FLAT_INPUTS)
 	  echo "flat-timing-test: the check failed for another reason"; tail -n 5 $$log; exit 1; \
 	fi; \
 	echo "flat-timing-test: wrong instance fails: $$(grep -m1 '^flat: func slow FAIL parasitics: u_pipe3 ' $$log)"
+	@printf 'source %s\nset_case_analysis 0 [get_ports reg_clk]\n' $(abspath $(FLAT_SDC_func)) > $(FLAT)/test/reg_clk_held.sdc
+	@untouched=$(FLAT)/test/untouched.log; \
+	echo "flat-timing-test: untouched session, log in $$untouched"; \
+	env $(call flat_session,func,slow,$(FLAT_PIPE_PATHS)) > $$untouched 2>&1; \
+	core=$$(sed -nE 's/^flat: func slow setup .* skew ([0-9.]+) ns \(([0-9.]+) ns with derates\)$$/\1 \2/p' $$untouched); \
+	register=$$(sed -nE 's/^flat: func slow reg_clk insertion ([0-9.]+) ns skew ([0-9.]+) ns \(([0-9.]+) ns with derates\)$$/\1 \2 \3/p' $$untouched); \
+	if [ -z "$$core" ] || [ -z "$$register" ]; then \
+	  echo "flat-timing-test: the untouched session printed no figures for clk and reg_clk"; tail -n 5 $$untouched; exit 1; \
+	fi; \
+	read -r skew derated <<< "$$core"; \
+	read -r register_insertion register_skew register_derated <<< "$$register"; \
+	below() { awk -v figure=$$1 'BEGIN { printf "%.2f", figure - 0.01 }'; }; \
+	planted() { \
+	  name=$$1; log=$(FLAT)/test/$$1.log; \
+	  if env $(call flat_session,func,slow,$(FLAT_PIPE_PATHS),$$2) > $$log 2>&1; then \
+	    echo "flat-timing-test: $$name passed the check"; return 1; \
+	  fi; \
+	  shift 2; \
+	  for line in "$$@"; do \
+	    grep -q "^flat: func slow FAIL $$line$$" $$log || \
+	      { echo "flat-timing-test: $$name failed without 'FAIL $$line'"; grep '^flat: func slow FAIL' $$log; return 1; }; \
+	    ! grep -q "^flat: func slow FAIL $$line$$" $$untouched || \
+	      { echo "flat-timing-test: the untouched session gives 'FAIL $$line' too"; return 1; }; \
+	    echo "flat-timing-test: $$name fails: $$(grep -m1 "^flat: func slow FAIL $$line$$" $$log)"; \
+	  done; \
+	}; \
+	if ! awk -v skew=$$skew -v derated=$$derated 'BEGIN { exit !(derated - skew >= 0.02) }'; then \
+	  echo "flat-timing-test: clk's skew $$skew ns and skew with derates $$derated ns are too close to set a limit between them"; exit 1; \
+	fi; \
+	limit=$$(below $$derated); \
+	planted derates "FLAT_SKEW_LIMIT=$$limit" "skew with derates: [0-9.]* ns, at most $$limit ns" || exit 1; \
+	if grep -q '^flat: func slow FAIL skew: ' $(FLAT)/test/derates.log; then \
+	  echo "flat-timing-test: derates also failed clk's skew, which is under $$limit ns"; exit 1; \
+	fi; \
+	insertion_limit=$$(below $$register_insertion); skew_limit=$$(below $$register_skew); \
+	planted register_clock "FLAT_INSERTION_LIMIT=$$insertion_limit FLAT_SKEW_LIMIT=$$skew_limit" \
+	  "reg_clk insertion: $$register_insertion ns, at most $$insertion_limit ns" \
+	  "reg_clk skew: $$register_skew ns, at most $$skew_limit ns" || exit 1; \
+	planted reg_clk_held "FLAT_SDC=$(FLAT)/test/reg_clk_held.sdc" "tree: reg_clk reaches none of its [0-9]* sinks" || exit 1
