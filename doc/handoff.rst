@@ -287,42 +287,70 @@ session would mix the generated clocks' latencies. Each session:
    ``u_pipe0`` to ``u_pipe3`` with ``read_spef -path``;
 #. sources the mode's constraints from ``constraints/`` against the built
    tree and propagates every clock;
-#. reports the worst setup and hold slack and the number of failing ends,
-   and the arrival of the rising edge of ``clk`` at every register clock pin
-   and every macro clock pin, inside the partitions too.
+#. reports the worst setup and hold slack and the number of failing ends;
+#. reports the arrival of the rising edge of each clock (``clk`` and
+   ``reg_clk``) at every register clock pin and macro clock pin of that
+   clock, inside the partitions too.
 
-Insertion delay is the latest arrival. Skew is the spread of the latest
-arrivals, and the spread from the earliest early arrival is printed beside it
-as the skew with derates. Each session prints one line, which
+For each clock, insertion delay is the latest arrival. Skew is the spread of
+the latest arrivals, and the spread from the earliest early arrival is the
+skew with derates. Each session prints one line with the slack and the
+figures of ``clk``, and one line with the figures of ``reg_clk``, which
 ``build/flat/summary.txt`` collects. On the hand-off of the release run
-(Release 1.0 run) the slow corner's ``func`` session printed::
+(Release 1.0 run) the slow corner's ``func`` session printed the first of
+these lines::
 
   flat: func slow setup 0.236 ns (0 failing) hold 0.114 ns (0 failing) insertion 2.68 ns skew 0.40 ns (0.61 ns with derates)
 
-A line that begins ``flat: MODE CORNER tree:`` gives the range of arrivals in
-the strip and in each partition. In ``func`` and ``mbist`` the 56 relay
-registers of the two outer partitions are not reached, because their clock
-gate's enable is tied off there. They are counted as not reached and left
-out.
+The line of ``reg_clk`` has the same form and names the clock, for example
+``flat: func slow reg_clk insertion 0.73 ns skew 0.05 ns (0.11 ns with
+derates)`` on release 1.0's sign-off outputs (Flat timing of both clocks on
+release 1.0's outputs).
 
-The check fails when any setup or hold slack is negative, when insertion
-exceeds 5.1 ns or skew exceeds 0.6 ns (the specification's limits, set in
-``flow/handoff.mk`` because the sign-off limits file has no key for them).
-Skew is judged as the spread of the latest arrivals at one corner, as the
-plan defines it (Uklune-TFE plan, section Clocks, resets and test); the skew
-with derates is printed and not judged. The check also fails when it can't
+A line that begins ``flat: MODE CORNER tree:`` gives the range of arrivals of
+``clk`` in the strip and in each partition, and one that begins ``flat: MODE
+CORNER reg_clk tree:`` those of ``reg_clk``, which clocks only the strip's
+register block. In ``func`` and ``mbist`` the 56 relay registers of the two
+outer partitions are not reached, because their clock gate's enable is tied
+off there. They are counted as not reached and left out.
+
+The check fails when any setup or hold slack is negative, or when a clock's
+insertion exceeds 5.1 ns or its skew or skew with derates exceeds 0.6 ns (the
+specification's limits, set in ``flow/handoff.mk`` because the sign-off
+limits file has no key for them). The same limits hold for ``clk`` and
+``reg_clk``. A failure of ``reg_clk`` names the clock, as in ``flat: func
+slow FAIL reg_clk skew: ...``. Note that the skew with derates of ``clk``
+fails on the hand-off of release 1.0, at 0.613 ns in every mode at the slow
+corner, and passes on release 1.0's sign-off outputs at 0.599 ns (Flat timing
+of both clocks on release 1.0's outputs). The check also fails when it can't
 judge:
 
 * an input file is missing or the design does not link;
 * a read of a SPEF file annotates no driver of its own instance, or a part of
   the design keeps more than one driver in a hundred without parasitics;
-* the mode's constraints fail to load or define no clock ``clk``, or a clock
-  reaches no register;
+* the mode's constraints fail to load or don't define both ``clk`` and
+  ``reg_clk``;
+* a clock reaches no register, or none of its sinks is reached (a clock held
+  at a constant, for example), or ``clk`` reaches no sink in the strip or in
+  one of the partitions;
 * a report can't be read.
 
-``make flat-timing-test`` shows the check failing. It reads the partition's
-parasitics for ``u_pipe1`` where ``u_pipe3`` should be, and passes only if
-the session stops with ``u_pipe3`` named as left without parasitics.
+``make flat-timing-test`` shows the check failing. It first reads the
+partition's parasitics for ``u_pipe1`` where ``u_pipe3`` should be, and
+passes only if the session stops with ``u_pipe3`` named as left without
+parasitics. It then runs the slow corner's ``func`` session untouched and
+three times with a planted fault:
+
+* the skew limit 0.01 ns below the skew with derates of ``clk``, which must
+  fail on ``skew with derates`` and not on ``skew``;
+* both limits 0.01 ns below the figures of ``reg_clk``, which must fail on
+  ``reg_clk insertion`` and ``reg_clk skew``;
+* ``reg_clk`` held at 0 by case analysis, which must fail because
+  ``reg_clk`` reaches none of its sinks.
+
+Each expected line must be missing from the untouched session. The test
+needs at least 0.02 ns between the skew of ``clk`` and its skew with derates,
+and stops if it finds less.
 
 Timing sign-off's output
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -324,23 +324,27 @@ register block.
      - 0.67, 0.42 and 0.29 ns
    * - Latest arrival (insertion), flat, slow and fast
      - 2.84 and 1.29 ns
-     - not measured flat
+     - 0.73 and 0.31 ns
    * - Skew, flat, slow and fast
      - 0.36 and 0.21 ns
-     - not measured flat
+     - 0.05 and 0.03 ns
    * - Skew with the 5% derates, flat, slow and fast
      - 0.60 and 0.32 ns
-     - not measured flat
+     - 0.11 and 0.05 ns
 
 The pin capacitance is that of the hand-off's timing views, and the flat
-figures come from flat timing on sign-off's netlists and parasitics. The flat
-figures count every register and macro clock pin of the strip and of the
-four partitions. The partitions' registers arrive at 2.48 to 2.65 ns at the
-slow corner, and the strip's at 2.58 to 2.84 ns. The specification's limits
-are 5.1 ns of insertion and 0.6 ns of skew; the skew with derates, 0.60 ns,
-is at that limit. The mean arrivals come from sign-off's clock check, which
-also finds every port register of ``clk`` within 0.18 ns of its mean at the
-slow corner.
+figures come from flat timing on sign-off's netlists and parasitics, those of
+``reg_clk`` on release 1.0's sign-off outputs (Flat timing of both clocks on
+release 1.0's outputs). The flat figures of ``clk`` count every register and
+macro clock pin of the strip and of the four partitions. The partitions'
+registers arrive at 2.48 to 2.65 ns at the slow corner, and the strip's at
+2.58 to 2.84 ns. Those of ``reg_clk`` count its 452 registers, all in the
+strip. The specification's limits are 5.1 ns of insertion and 0.6 ns of
+skew, for each clock and for the skew with derates too. The skew of ``clk``
+with derates is at that limit, 0.599 ns in the run that measured
+``reg_clk``. The mean arrivals come from sign-off's clock check, which also
+finds every port register of ``clk`` within 0.18 ns of its mean at the slow
+corner.
 
 Drive each clock pin at least as strongly as an ``sg13g2_buf_4``, the driver
 with which every input of ``tfe`` was timed. The timing views state the
@@ -569,7 +573,9 @@ reports and flat timing). Note the following before you rely on them.
   sign-off's scaling before you count on the margin. The clock figures
   move too: on the hand-off's parasitics the slow corner's flat insertion
   is 2.68 ns, its skew 0.40 ns and its skew with derates 0.61 ns, against
-  2.84, 0.36 and 0.60 ns on sign-off's.
+  2.84, 0.36 and 0.60 ns on sign-off's. Flat timing now judges the skew with
+  derates, so it fails on the hand-off's parasitics (0.613 ns against the
+  0.6 ns limit, Flat timing of both clocks on release 1.0's outputs).
 * The top's timing views time the strip's own paths and take the
   partitions' arcs from the partition's views. Paths inside a partition, and
   the arrival of ``clk`` at the partitions' registers, are seen only by flat

@@ -160,12 +160,15 @@ clock pins. The partitions' latency is taken from their own timing views when
 the top's tree is built: the tree builder balances each partition's ``clk``
 pin, with the latency that its view states, against the strip's registers
 and the buffer macros' clock pins. Leaves drive eight sinks at most.
-``reg_clk`` has a tree of its own for the register block.
+``reg_clk`` has a tree of its own for the register block, and the same
+limits hold for it, measured flat at its registers.
 
 The flat figures add each partition's view latency, at the slew that its
 pin sees, to the arrival at the pin. Skew is the spread of the latest
-arrivals at one corner. These figures come from the routed top of the top's
-routing record (Top clock tree and routing):
+arrivals at one corner. The skew with the 5% derates, from the earliest early
+arrival to the latest late one, must also be within the skew limit. The
+routed top of the top's routing record (Top clock tree and routing) gave
+these figures for ``clk``:
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,8 @@ clone of commit `9415e63`, with `build/` linked to an empty folder.
 | Sign-off setup and hold slack, top (partitions by their views) | 0 ns | +0.193 / +0.054 ns | Release 1.0 run |
 | Flat setup and hold slack, sign-off parasitics, every mode | 0 ns | +0.192 ns (slow) / +0.039 ns (fast) | Release 1.0 run |
 | Clock insertion, flat, slow corner | at most 5.1 ns | 2.84 ns | Release 1.0 run |
-| Clock skew, flat, slow corner | at most 0.6 ns | 0.36 ns (0.60 ns with derates) | Release 1.0 run |
+| Clock skew, flat, slow corner | at most 0.6 ns, with derates too | 0.36 ns (0.60 ns with derates) | Release 1.0 run |
+| Register port clock `reg_clk`, flat, slow corner | at most 5.1 ns and 0.6 ns, with derates too | insertion 0.73 ns, skew 0.05 ns (0.11 ns with derates) | Flat timing of both clocks on release 1.0's outputs |
 | RTL line and branch coverage | 90% | 99.8% lines, 99.5% branches (partition); 99.8% lines, 99.3% branches (top) | Release 1.0 run |
 | Utilization, partition's core | 62% (60% to 64%) | 61.5% | Release 1.0 run |
 | Utilization, top's strip | 62% (60% to 64%) | 61.2% | Release 1.0 run |
@@ -66,14 +67,19 @@ sustained run's power at both levels, flat timing in every mode at both
 corners, and the worst-path lists. `make handoff` then wrote the 36 files of
 the hand-off, every report ending PASS (record Release 1.0 run).
 
-Still open or at a margin, none of them a failed check: the top's flat clock
-skew with derates is 0.60 ns against the 0.6 ns skew limit (the plan measures
-skew without derates, 0.36 ns), and 0.61 ns on the hand-off's nominal
-parasitics; the partition's mutation draw is at its bar, 26 of 30; and the
-equivalence check gave no answer within 900 s for a planted AND2 swapped for
-an OR2 behind the gather stage, which the tools folder's README lists. The
-RTL is frozen at commit `9703bd9`, the last change to `rtl/` (record RTL
-freeze).
+Still open or at a margin, none of them a failed check in the release run:
+the top's flat clock skew with derates is 0.60 ns against the 0.6 ns skew
+limit (the plan then measured skew without derates, 0.36 ns), and 0.61 ns on
+the hand-off's nominal parasitics; the partition's mutation draw is at its
+bar, 26 of 30; and the equivalence check gave no answer within 900 s for a
+planted AND2 swapped for an OR2 behind the gather stage, which the tools
+folder's README lists. The RTL is frozen at commit `9703bd9`, the last change
+to `rtl/` (record RTL freeze).
+
+Flat timing now also holds the skew with derates to the 0.6 ns limit. On
+release 1.0's sign-off outputs it passes at 0.599 ns, and on release 1.0's
+hand-off it fails at 0.613 ns in every mode at the slow corner (Flat timing
+of both clocks on release 1.0's outputs).
 
 ## Building, testing, signing off and the hand-off
 
@@ -87,7 +93,7 @@ levels as far as it goes, the early sign-off of each level on the DEF that
 it placed, the floorplan check and its planted faults, the netlist checks,
 the equivalence of each level's last netlist with the RTL and a planted
 fault in each, utilization, the hand-off views, flat timing and its planted
-fault, and RTL coverage with its planted misses. It prints `N passed,
+faults, and RTL coverage with its planted misses. It prints `N passed,
 N failed` at the end.
 
 To sign off and build the hand-off, as the release run did:
@@ -128,7 +134,7 @@ Other targets:
 | `make utilization`, `make utilization-test` | Utilization of the partition's core and of the top's strip, each within two points of 62%; plants an over-filled and an under-filled top that must fail it |
 | `make handoff` | Writes the hand-off of both levels into `build/handoff/`: views, the drop, current density, equivalence, MBIST and scan reports, and the manifest; needs both levels' whole sign-off runs |
 | `make handoff-views` | Writes the views alone, as CI does |
-| `make flat-timing`, `make flat-timing-test` | Times the top with its four partitions flat in every mode at the slow and fast corners, with insertion and skew |
+| `make flat-timing`, `make flat-timing-test` | Times the top with its four partitions flat in every mode at the slow and fast corners, with the insertion and skew of `clk` and `reg_clk`; plants a missing parasitics read and clock faults that must fail it |
 | `make power-checks LEVEL=tfe_pipe` (or `tfe`), `make power-checks-test` | Scaled static drop and supply current density from a whole sign-off run's output |
 | `make worst-paths` | Lists the five worst setup and hold paths of each level's sign-off run, with depth and floorplan region |
 | `make pictures` | Draws the pictures in `doc/images/` from the final layouts |
@@ -178,8 +184,10 @@ Release 1.0 does not include, or did not check:
 * MBIST at speed: the MBIST simulation has no delays, and at-speed operation
   rests on static timing in the `mbist` mode.
 * Glitch power: sign-off's activity comes from a run without cell delays.
-* The `reg_clk` tree in flat timing: its insertion and skew were not
-  measured flat.
+* The `reg_clk` tree in flat timing: the release's check did not measure
+  it. Flat timing measures it since, and on release 1.0's sign-off outputs
+  it gave 0.73 ns of insertion and 0.05 ns of skew at the slow corner (Flat
+  timing of both clocks on release 1.0's outputs).
 * The protocol models, which need `rumur` and run in neither CI nor
   `make signoff`; their figures are from their last run.
 * A stricter antenna deck, which counts a diode only on the net that it
