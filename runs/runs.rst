@@ -255,6 +255,15 @@ each run's record.
      - 0
      - strip 61.2%
      - Release 1.0 run
+   * - both
+     - flat timing of both clocks on release 1.0's sign-off outputs, PASS; on its hand-off, FAIL
+     - +0.192 (flat)
+     - 0
+     - +0.039 (flat)
+     -
+     -
+     -
+     - Flat timing of both clocks on release 1.0's outputs
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first
