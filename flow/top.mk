@@ -11,21 +11,46 @@ $(TOP)/power/stamp: $(PIPE_POWER_SOURCE) FORCE
 $(TOP)/power/pipe_power.txt: $(TOP)/power/stamp
 	$(call run_stage,flow/tfe/pipe_power.tcl,MODES=func SDC_FUNC=$(PIPE_SDC_FUNC) STAGE_INPUT=$(PIPE_POWER_SOURCE) POWER_FILE=$@)
 
+# Static drop of the floorplan and the placement
+# The drop is solved from the stage's DEF, taps and instance powers, at the
+# power of the sustained activity, which stands for 1.25 times the sustained
+# run's power. The budget is the top's share of the 2% limit at that power.
+TOP_DROP_BUDGET ?= 1.5
+TOP_DROP_LEFS := $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
+  $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(PIPE)/abstract/tfe_pipe.lef
+TOP_DROP_INPUTS := flow/tfe/drop.tcl $(TOP_DROP_LEFS)
+
+# Solve one stage's drop and stop the stage over the budget
+# Over the budget, or with no figure, the stage's database and DEF are
+# removed, so that no later stage starts from them and the stage runs again.
+# $(1): stage folder
+define top_drop
+	@DROP_LEFS='$(TOP_DROP_LEFS)' DROP_DEF=$(1)/tfe.def DROP_FOLDER=$(1) DROP_BUDGET=$(TOP_DROP_BUDGET) \
+	  $(DROP_SOLVER) flow/tfe/drop.tcl > $(1)/drop.log 2>&1; status=$$?; \
+	  grep -h '^power:\|^grid:\|^FAIL' $(1)/drop.log; \
+	  if [ $$status -ne 0 ] || [ $$(grep -c '^grid: V[DS][DS] worst drop' $(1)/drop.log) -ne 2 ]; then \
+	    grep -q '^FAIL' $(1)/drop.log || { echo "FAIL grid: no drop figure for both nets in $(1)/drop.log"; tail -n 20 $(1)/drop.log; }; \
+	    rm -f $(1)/tfe.odb $(1)/tfe.def; exit 1; \
+	  fi
+endef
+
 # Top floorplan with the four partitions, grid and drop check
 $(TOP)/floorplan/stamp: $(TOP_NETLIST) $(PIPE)/abstract/tfe_pipe.lef $(PIPE)/abstract/tfe_pipe_slow.lib $(TOP)/power/pipe_power.txt FORCE
-	$(call write_stamp,$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_SDC_MBIST) $(PIPE)/abstract/tfe_pipe.lef $(PIPE)/abstract/tfe_pipe_slow.lib $(TOP)/power/pipe_power.txt flow/tfe/setup.tcl flow/tfe/floorplan.tcl $(FLOW_LIB),$(LAYOUT_MODES))
+	$(call write_stamp,$(TOP_NETLIST) $(TOP_SDC_FUNC) $(TOP_SDC_MBIST) $(PIPE)/abstract/tfe_pipe.lef $(PIPE)/abstract/tfe_pipe_slow.lib $(TOP)/power/pipe_power.txt flow/tfe/setup.tcl flow/tfe/floorplan.tcl $(FLOW_LIB) $(TOP_DROP_INPUTS),$(LAYOUT_MODES) drop $(TOP_DROP_BUDGET))
 
 TOP_VIEWS := PIPE_LEF=$(PIPE)/abstract/tfe_pipe.lef PIPE_LIB_DIR=$(PIPE)/abstract PIPE_POWER=$(TOP)/power/pipe_power.txt
 
 $(TOP)/floorplan/tfe.odb $(TOP)/floorplan/tfe.def &: $(TOP)/floorplan/stamp
 	$(call run_stage,flow/tfe/floorplan.tcl,$(TOP_TIMING) $(TOP_VIEWS) DESIGN_NETLIST=$(TOP_NETLIST) STAGE_OUTPUT=$(TOP)/floorplan/tfe)
+	$(call top_drop,$(TOP)/floorplan)
 
-# Top placement of the strip's cells
+# Top placement of the strip's cells, with the drop checked again
 $(TOP)/place/stamp: $(TOP)/floorplan/tfe.odb FORCE
-	$(call write_stamp,$(TOP)/floorplan/tfe.odb $(TOP_SDC_FUNC) $(TOP_SDC_MBIST) $(PIPE)/abstract/tfe_pipe_slow.lib $(TOP)/power/pipe_power.txt flow/tfe/setup.tcl flow/tfe/place.tcl $(FLOW_LIB),$(LAYOUT_MODES))
+	$(call write_stamp,$(TOP)/floorplan/tfe.odb $(TOP_SDC_FUNC) $(TOP_SDC_MBIST) $(PIPE)/abstract/tfe_pipe_slow.lib $(TOP)/power/pipe_power.txt flow/tfe/setup.tcl flow/tfe/place.tcl $(FLOW_LIB) $(TOP_DROP_INPUTS),$(LAYOUT_MODES) drop $(TOP_DROP_BUDGET))
 
 $(TOP)/place/tfe.odb $(TOP)/place/tfe.def &: $(TOP)/place/stamp
 	$(call run_stage,flow/tfe/place.tcl,$(TOP_TIMING) $(TOP_VIEWS) STAGE_INPUT=$(TOP)/floorplan/tfe.odb STAGE_OUTPUT=$(TOP)/place/tfe)
+	$(call top_drop,$(TOP)/place)
 
 # Every stage from the tree on times the shift mode too, whose chains need
 # hold repair, and loads the fast corner beside the slow one for hold.

@@ -5,7 +5,10 @@
 # for busy data paths with all pipes at full rate and the fill port busy
 # every cycle. Every macro port is enabled in every cycle: a single-port
 # macro reads, and the fill buffer's macros take one write on port A and one
-# read on port B, which bounds the buffer's reads from above.
+# read on port B, which bounds the buffer's reads from above. The drop checks
+# take the power at these rates as 1.25 times the sustained run's power and
+# apply no further factor, because on release 1.0 it came to about 1.2 times
+# the sign-off power on that basis.
 proc set_sustained_activity {} {
   set_power_activity -global -activity 0.2 -duty 0.5
   foreach inst [[ord::get_db_block] getInsts] {
@@ -35,22 +38,37 @@ proc instances_power {insts} {
   return $total
 }
 
-# Print the worst static drop of a net from its voltage file
-# The top's share of the drop limit is 1.2% of the supply at the sustained
-# run's power.
-proc report_drop {net file} {
-  set supply 1.08
-  set worst 0.0
-  set handle [open $file]
-  gets $handle
-  while {[gets $handle line] >= 0} {
-    set voltage [lindex [split $line ,] end]
-    set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
-    set worst [expr {max($worst, $drop)}]
+# Write the taps and the power of every placed instance for the drop solver
+# Each partition draws the power of its own database. Names lose the escapes
+# of the database, so that they match whatever the solver's DEF reader gives.
+proc write_drop_inputs {folder pipe_power} {
+  set block [ord::get_db_block]
+  foreach net {VDD VSS} {
+    set handle [open $folder/taps_$net.csv w]
+    foreach bpin [[$block findBTerm $net] getBPins] {
+      set box [lindex [$bpin getBoxes] 0]
+      puts $handle [format "%.3f, %.3f, %.1f, %.2f" \
+        [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+        [ord::dbu_to_microns [$box getDX]] [expr {$net eq "VDD" ? 1.08 : 0.0}]]
+    }
+    close $handle
+  }
+
+  set scene [lindex [get_scenes] 0]
+  set handle [open $folder/power.tsv w]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] eq "tfe_pipe"} {
+      set power $pipe_power
+    } else {
+      set power [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 3]
+    }
+    puts $handle "[string map {\\ {}} [$inst getName]]\t$power"
   }
   close $handle
-  puts [format "grid: %s worst drop %.1f mV, %.2f%% of %.2f V, against the top's 1.2%%" \
-    $net [expr {1e3 * $worst}] [expr {100.0 * $worst / $supply}] $supply]
 }
 
 # Hand back the straps that feed each net halfway between its groups
@@ -92,34 +110,4 @@ proc top_feed_spurs {die_width} {
     }
   }
   return $spurs
-}
-
-# Time the drop with the kit's own resistances
-# The platform's wire values are fitted to signal timing and make Metal1 about
-# ten times as resistive as its sheet value, and the vias ten times less.
-# They overwrite the layers' values in the database, so the drop checks read
-# every layer and cut from the technology LEF itself, as the sign-off does.
-# Source the platform's values again before timing. The contact layer below
-# Metal1 carries no grid shape and is left out.
-proc use_kit_resistances {} {
-  set handle [open $::platform_dir/lef/sg13g2_tech.lef]
-  set layer ""
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
-      set layer $name
-      set type ""
-      set width 0.0
-    } elseif {$layer eq ""} {
-      continue
-    } elseif {[regexp "^\\s*END\\s+$layer\\s*$" $line]} {
-      set layer ""
-    } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type]} {
-    } elseif {[regexp {^\s*WIDTH\s+([0-9.]+)\s*;} $line -> width]} {
-    } elseif {[regexp {^\s*RESISTANCE\s+RPERSQ\s+([0-9.eE+-]+)} $line -> sheet] && $type eq "ROUTING"} {
-      set_layer_rc -layer $layer -resistance [expr {1e-3 * $sheet / $width}]
-    } elseif {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> cut] && $type eq "CUT" && $layer ne "Cont"} {
-      set_layer_rc -via $layer -resistance [expr {1e-3 * $cut}]
-    }
-  }
-  close $handle
 }

@@ -376,35 +376,23 @@ foreach share {0.1 0.3 0.5 0.7 0.9} north {VDD VSS VDD VSS VDD} {
   }
 }
 
-# Check the grid's static drop at the sustained run's power
+# Check that each net's grid is connected
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+# Write the inputs of the drop check
 # Before placement only the partitions and the buffer's macros draw current.
-# Each partition draws what its placed database gives at the sustained rate,
-# and the buffer's macros what their Liberty gives with both ports busy.
-set report_dir [file dirname $::env(STAGE_OUTPUT)]
+# Each partition draws what its own database gives at the sustained rate,
+# and the buffer's macros what their Liberty gives with both ports busy. The
+# drop is solved once the stage is written (flow/tfe/drop.tcl).
 set handle [open $::env(PIPE_POWER)]
 set pipe_power [string trim [read $handle]]
 close $handle
-foreach name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
-  set_pdnsim_inst_power -inst $name -power $pipe_power
-}
 set_sustained_activity
 set buffer_power [instances_power $buffer_macros]
 puts [format "power: four partitions %.1f mW, buffer macros %.1f mW, %.1f mW in all" \
   [expr {4e3 * $pipe_power}] [expr {1e3 * $buffer_power}] [expr {1e3 * (4 * $pipe_power + $buffer_power)}]]
-use_kit_resistances
-foreach net {VDD VSS} {
-  check_power_grid -net $net -floorplanning
-  set sources [open $report_dir/taps_$net.csv w]
-  foreach bpin [[$block findBTerm $net] getBPins] {
-    set box [lindex [$bpin getBoxes] 0]
-    puts $sources [format "%.3f, %.3f, %.1f, %.2f" \
-      [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
-      [ord::dbu_to_microns [$box getDX]] [expr {$net eq "VDD" ? 1.08 : 0.0}]]
-  }
-  close $sources
-  analyze_power_grid -net $net -vsrc $report_dir/taps_$net.csv -voltage_file $report_dir/drop_$net.csv
-  report_drop $net $report_dir/drop_$net.csv
-}
+write_drop_inputs [file dirname $::env(STAGE_OUTPUT)] $pipe_power
 
 write_stage $::env(STAGE_OUTPUT)

@@ -127,16 +127,13 @@ set_global_routing_region_adjustment [list 0 [lindex $strip_span 0] [ord::dbu_to
 # Route globally to judge the placement
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt
 
-# Check the drop again with the strip's own cells placed
-# The partitions keep the power of their placed databases, and the strip's
+# Write the inputs of the drop check with the strip's own cells placed
+# The partitions keep the power of their own databases, and the strip's
 # cells and macros draw what the sustained activity gives them.
 estimate_parasitics -placement
 set handle [open $::env(PIPE_POWER)]
 set pipe_power [string trim [read $handle]]
 close $handle
-foreach name {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
-  set_pdnsim_inst_power -inst $name -power $pipe_power
-}
 set_sustained_activity
 set own {}
 foreach inst [$block getInsts] {
@@ -147,13 +144,7 @@ foreach inst [$block getInsts] {
 set own_power [instances_power $own]
 puts [format "power: four partitions %.1f mW, strip cells and macros %.1f mW, %.1f mW in all" \
   [expr {4e3 * $pipe_power}] [expr {1e3 * $own_power}] [expr {1e3 * (4 * $pipe_power + $own_power)}]]
-use_kit_resistances
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -vsrc [file dirname $::env(STAGE_INPUT)]/taps_$net.csv \
-    -voltage_file $report_dir/drop_$net.csv
-  report_drop $net $report_dir/drop_$net.csv
-}
-source $::platform_dir/setRC.tcl
+write_drop_inputs $report_dir $pipe_power
 
 report_stage $report_dir
 write_stage $::env(STAGE_OUTPUT)
