@@ -52,6 +52,33 @@ $(TOP)/place/tfe.odb $(TOP)/place/tfe.def &: $(TOP)/place/stamp
 	$(call run_stage,flow/tfe/place.tcl,$(TOP_TIMING) $(TOP_VIEWS) STAGE_INPUT=$(TOP)/floorplan/tfe.odb STAGE_OUTPUT=$(TOP)/place/tfe)
 	$(call top_drop,$(TOP)/place)
 
+# See the floorplan stop on a drop over its budget
+# Each case runs the power and floorplan stages into a folder of its own. The
+# untouched case keeps the top's share and must pass without a FAIL line. The
+# low case sets the budget 0.01 points under the untouched VDD figure and must
+# stop with a FAIL line for VDD, leaving no database behind.
+DROP_TEST := build/tests/drop_estimate
+.PHONY: drop-estimate-test
+drop-estimate-test:
+	@rm -rf $(DROP_TEST)
+	@mkdir -p $(DROP_TEST)
+	@$(MAKE) --no-print-directory TOP=$(DROP_TEST)/untouched $(DROP_TEST)/untouched/floorplan/tfe.odb > $(DROP_TEST)/untouched.log 2>&1 || \
+	  { echo "drop-estimate-test: the untouched floorplan failed"; tail -n 20 $(DROP_TEST)/untouched.log; exit 1; }
+	@if grep -q '^FAIL' $(DROP_TEST)/untouched.log || [ $$(grep -c '^grid: V[DS][DS] worst drop' $(DROP_TEST)/untouched.log) -ne 2 ]; then \
+	  echo "drop-estimate-test: the untouched floorplan gave a FAIL line or no figure"; grep '^grid:\|^FAIL' $(DROP_TEST)/untouched.log; exit 1; \
+	fi
+	@grep '^grid: V[DS][DS] worst drop' $(DROP_TEST)/untouched.log | sed 's/^/drop-estimate-test: untouched gives /'
+	@share=$$(sed -n 's/^grid: VDD worst drop [0-9.]* mV, \([0-9.]*\)%.*/\1/p' $(DROP_TEST)/untouched.log); \
+	  budget=$$(awk -v share=$$share 'BEGIN { printf "%.2f", share - 0.01 }'); \
+	  echo "drop-estimate-test: low budget $$budget%"; \
+	  if $(MAKE) --no-print-directory TOP=$(DROP_TEST)/low TOP_DROP_BUDGET=$$budget $(DROP_TEST)/low/floorplan/tfe.odb > $(DROP_TEST)/low.log 2>&1; then \
+	    echo "drop-estimate-test: the low budget passed the floorplan"; exit 1; fi; \
+	  if ! grep -q "^FAIL grid: VDD drop [0-9.]*% is over the top's $$budget%" $(DROP_TEST)/low.log; then \
+	    echo "drop-estimate-test: the low budget failed for another reason"; tail -n 20 $(DROP_TEST)/low.log; exit 1; fi; \
+	  if [ -e $(DROP_TEST)/low/floorplan/tfe.odb ]; then \
+	    echo "drop-estimate-test: the stopped floorplan left its database"; exit 1; fi; \
+	  echo "drop-estimate-test: low budget stops the floorplan: $$(grep -m1 '^FAIL grid:' $(DROP_TEST)/low.log)"
+
 # Every stage from the tree on times the shift mode too, whose chains need
 # hold repair, and loads the fast corner beside the slow one for hold.
 TOP_SDC_SHIFT ?= constraints/tfe_shift.sdc

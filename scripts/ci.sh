@@ -69,6 +69,7 @@ step synth make synth
 step place make place
 step floorplan make check-floorplan
 step floorplan-faults make check-floorplan-test
+step drop-faults make drop-estimate-test
 step early-pipe signoff_partial build/ci/early-pipe signoff/tfe_pipe.toml --early build/tfe_pipe/place/tfe_pipe.def
 step early-top signoff_partial build/ci/early-top signoff/tfe.toml --early build/tfe/place/tfe.def
 step route make final-pipe final-top

@@ -90,7 +90,8 @@ The test command, which `.ci/run` calls, is
 It runs the sign-off command's lock, design and testbench checks at both
 levels, its mutation check, synthesis, the layout flow at full size at both
 levels as far as it goes, the early sign-off of each level on the DEF that
-it placed, the floorplan check and its planted faults, the netlist checks,
+it placed, the floorplan check and its planted faults, the stop of the top's
+floorplan on a drop over its budget, the netlist checks,
 the equivalence of each level's last netlist with the RTL and a planted
 fault in each, utilization, the hand-off views, flat timing and its planted
 faults, and RTL coverage with its planted misses. It prints `N passed,
@@ -128,6 +129,7 @@ Other targets:
 | `make synth` | Synthesizes both levels into `build/synth/` |
 | `make place`, `make final-pipe final-top` | Layout of both levels, to placement or to GDS, into `build/tfe_pipe/` and `build/tfe/` |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
+| `make drop-estimate-test` | Runs the top's floorplan with its drop budget, which must pass, and with a budget just under its drop estimate, which must stop it |
 | `make netlist-checks` | Scan shift, four-state reset and flat MBIST on the netlists |
 | `make equivalence`, `make equivalence-test` | Proves each level's last netlist equal to the RTL (`make equivalence-pipe` or `make equivalence-top` for one level); plants an inverter in each level's netlist that must be found |
 | `make coverage`, `make coverage-test` | RTL line and branch coverage against 90%; plants misses that must fail it |
