@@ -483,42 +483,65 @@ channels' rails have 8 um straps of their own.
 The drop limit is 2% per rail at 1.25 times the sustained run's power. Static
 drop scales with current, so at the sustained run's own power the limit is
 1.6%, shared as 1.2% for the top and 0.4% for a partition, because the two
-levels' drops add. Current density is held under 60% of the technology LEF's
-DC limit at 1.25 times that power.
+levels' drops add. At 1.25 times the sustained power the same shares are
+1.5% for the top and 0.5% for a partition. Current density is held under 60%
+of the technology LEF's DC limit at 1.25 times that power.
 
-The drop checks use the sustained run's rate. Every signal pin toggles in a
-fifth of the core clock's cycles, every single-port macro reads in every
-cycle, and each fill buffer macro takes one write and one read in every
-cycle. The partition's power is taken from its routed database, with its
-clock tree, at the same rate. Resistances are the technology LEF's, as the
-sign-off reads them: the platform's wire values, which serve timing, make a
-Metal1 rail about 28 times as resistive. These figures come from the top's
-grid record (Top supply grid and static drop) and are estimates, because the
-activity is not the workload's:
+The top's floorplan and placement stages estimate the static drop and stop
+with a ``FAIL grid:`` line when either rail is over the top's 1.5%. In the
+estimate every signal pin toggles in a fifth of the core clock's cycles,
+every single-port macro reads in every cycle, and each fill buffer macro
+takes one write and one read in every cycle. Each partition draws what its
+final database gives at these rates. Before placement only the partitions
+and the fill buffer's macros draw current. The power at these rates is taken
+as 1.25 times the sustained run's power with no further factor, because on
+release 1.0's layout it came to 1.20 times the sign-off's power on that
+basis. The drop is solved from the ten taps with the technology LEF's
+resistances, in the solver that the sign-off's drop check uses. The router's
+own solver read 0.88% on VDD where the sign-off read 0.61%, on release 1.0's
+final layout with the same taps, resistances and instance powers, so the
+estimate does not use it.
 
-.. list-table::
+The table sets the estimate on release 1.0's layout against the Release 1.0
+run's sign-off, both at 1.25 times the sustained power (1.613 times the
+sign-off power):
+
+.. list-table:: Drop estimate against the sign-off (release 1.0's layout, Release 1.0 run)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 38 28
 
    * - Figure
-     - Value
-   * - Each partition, cells and six macros
-     - 128.6 mW
+     - Estimate
+     - Sign-off
+   * - Each partition
+     - 135.5 mW
+     - 109.4 mW
    * - Fill buffer macros
      - 26.6 mW
-   * - Strip cells, placed
-     - 53.8 mW
-   * - Sustained run, placed
-     - 594.7 mW
-   * - Static drop before placement, VDD and VSS
-     - 1.27%, 1.26%
-   * - Static drop after placement, VDD and VSS
-     - 1.45%, 1.39%
+     - 17.2 mW
+   * - Strip's cells
+     - 53.6 mW placed, before the clock tree
+     - 63.3 mW
+   * - Whole top
+     - 568.6 mW before placement, 622.2 mW placed
+     - 518.1 mW
+   * - Static drop, VDD
+     - 1.01% before placement, 1.12% placed
+     - 0.99%
+   * - Static drop, VSS
+     - 0.98% before placement, 1.09% placed
+     - 1.03%
 
-Both figures are over the top's share of 1.2%. The worst nodes are the
-partitions' pins and the west and east channels' rows, which the groups,
-each fed at one end over 4.6 mm, and the channel ties cannot hold within
-the share.
+The estimate agrees with the sign-off's drop within 15%, from 4% under
+(before placement, VSS) to 13% over (placed, VDD). Its partition power is
+about a quarter too high. Before placement this makes up for the strip's
+cells, which are left out and give about a fifth of the sign-off's drop at
+the worst node. After placement it outweighs the clock tree and hold buffers
+that are still to come, so the placed figure reads high. A floorplan figure
+within 15% of the budget can still stop the placement, and only the
+sign-off's drop check decides. You can give another budget with
+``TOP_DROP_BUDGET``, and ``make drop-estimate-test`` shows the floorplan stop
+on a budget just under its own figure.
 
 Timing budgets
 --------------
