@@ -264,6 +264,15 @@ each run's record.
      -
      -
      - Flat timing of both clocks on release 1.0's outputs
+   * - ``tfe``
+     - placement, release 1.0's rebuilt with the new drop check
+     - +0.358
+     - 0
+     -
+     -
+     -
+     -
+     - Top drop estimate against the sign-off
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first
