@@ -259,14 +259,29 @@ module tfe_data_stage
   logic [7:0]  odd_address;
   logic [127:0] odd_fill;
 
+  // A bank whose output register already holds the issued beat's block from
+  // an earlier read is not read again. Every read makes its block the held
+  // one, and a write or a BIST run forgets it.
+  logic [1:0]      even_held_valid;
+  logic [1:0][7:0] even_held_index;
+  logic [1:0]      odd_held_valid;
+  logic [1:0][7:0] odd_held_index;
+  logic [1:0]      even_reuse;
+  logic [1:0]      odd_reuse;
+
+  for (genvar b = 0; b < 2; b++) begin : g_reuse
+    assign even_reuse[b] = even_held_valid[b] && (even_held_index[b] == issue_even_index) && !issue_even_write;
+    assign odd_reuse[b] = odd_held_valid[b] && (odd_held_index[b] == issue_odd_index) && !issue_odd_write;
+  end
+
   assign speculate = ahead_valid && !head_valid;
   assign even_enable = bist_mode ? 2'b00
-                     : issue_valid ? issue_even_banks
+                     : issue_valid ? (issue_even_banks & ~even_reuse)
                      : ((speculate && ahead_even_valid) ? ahead_even_banks : 2'b00);
   assign even_write = issue_even_write;
   assign even_address = issue_valid ? issue_even_index : ahead_even_index;
   assign odd_enable = bist_mode ? 2'b00
-                    : issue_valid ? issue_odd_banks
+                    : issue_valid ? (issue_odd_banks & ~odd_reuse)
                     : ((speculate && ahead_odd_valid) ? ahead_odd_banks : 2'b00);
   assign odd_write = issue_odd_write;
   assign odd_address = issue_valid ? issue_odd_index : ahead_odd_index;
@@ -336,6 +351,36 @@ module tfe_data_stage
     .bist_address    (bist_address),
     .bist_write_data (bist_write_data)
   );
+
+  // Track the block that each bank's output register holds or is about to
+  for (genvar b = 0; b < 2; b++) begin : g_held
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        even_held_valid[b] <= 1'b0;
+        odd_held_valid[b] <= 1'b0;
+      end else begin
+        if (bist_mode || even_write) begin
+          even_held_valid[b] <= 1'b0;
+        end else if (even_enable[b]) begin
+          even_held_valid[b] <= 1'b1;
+        end
+        if (bist_mode || odd_write) begin
+          odd_held_valid[b] <= 1'b0;
+        end else if (odd_enable[b]) begin
+          odd_held_valid[b] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (even_enable[b] && !even_write) begin
+        even_held_index[b] <= even_address;
+      end
+      if (odd_enable[b] && !odd_write) begin
+        odd_held_index[b] <= odd_address;
+      end
+    end
+  end
 
   // Record the speculative read and which banks were read
   logic       speculation_valid;
