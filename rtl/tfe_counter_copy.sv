@@ -28,17 +28,32 @@ module tfe_counter_copy (
   end
 
   logic [11:0][31:0] counter;
+  logic [11:0][3:0]  counter_low;
+  logic [11:0][27:0] counter_high;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counter <= '0;
-    end else begin
-      for (int c = 0; c < 12; c++) begin
-        if (event_in[c]) begin
-          counter[c] <= counter[c] + 32'd1;
-        end
+  // Count in a low nibble and carry into the upper bits, which then load
+  // only once in sixteen events
+  for (genvar c = 0; c < 12; c++) begin : g_counter
+    logic carry;
+    assign carry = event_in[c] && (counter_low[c] == 4'hf);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter_low[c] <= '0;
+      end else if (event_in[c]) begin
+        counter_low[c] <= counter_low[c] + 4'd1;
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counter_high[c] <= '0;
+      end else if (carry) begin
+        counter_high[c] <= counter_high[c] + 28'd1;
+      end
+    end
+
+    assign counter[c] = {counter_high[c], counter_low[c]};
   end
 
   // Capture a snapshot when the register side asks, and hold it while

@@ -39,29 +39,43 @@ module tfe_slot_state
   assign allocate = commit_valid && !commit_merge;
   assign last = delivered_valid & ~queued;
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
-    logic allocated;
-    logic freed;
-    assign allocated = allocate && (next_slot == 8'(s));
-    assign freed = (last[0] && delivered_slot[0] == 8'(s)) || (last[1] && delivered_slot[1] == 8'(s));
+  // Update the slots in groups of eight, each group only in a cycle that
+  // changes one of its slots, so that a clock gate can hold the others
+  localparam int BANDS = SLOTS / 8;
+
+  for (genvar b = 0; b < BANDS; b++) begin : g_band
+    logic [7:0] live_next;
+    logic [7:0] outstanding_next;
+    logic [7:0] live_touched;
+    logic [7:0] outstanding_touched;
+
+    for (genvar i = 0; i < 8; i++) begin : g_slot
+      localparam int S = 8 * b + i;
+      logic allocated;
+      logic freed;
+      logic arrived;
+      assign allocated = allocate && (next_slot == 8'(S));
+      assign freed = (last[0] && delivered_slot[0] == 8'(S)) || (last[1] && delivered_slot[1] == 8'(S));
+      assign arrived = arrival_valid && (arrival_slot == 8'(S));
+      assign live_touched[i] = allocated || freed;
+      assign live_next[i] = allocated || (!freed && live[S]);
+      assign outstanding_touched[i] = allocated || arrived;
+      assign outstanding_next[i] = allocated || (!arrived && outstanding[S]);
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        live[s] <= 1'b0;
-      end else if (allocated) begin
-        live[s] <= 1'b1;
-      end else if (freed) begin
-        live[s] <= 1'b0;
+        live[8*b +: 8] <= '0;
+      end else if (live_touched != '0) begin
+        live[8*b +: 8] <= live_next;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        outstanding[s] <= 1'b0;
-      end else if (allocated) begin
-        outstanding[s] <= 1'b1;
-      end else if (arrival_valid && arrival_slot == 8'(s)) begin
-        outstanding[s] <= 1'b0;
+        outstanding[8*b +: 8] <= '0;
+      end else if (outstanding_touched != '0) begin
+        outstanding[8*b +: 8] <= outstanding_next;
       end
     end
   end
