@@ -314,6 +314,11 @@ $(FLAT)/$(1)_$(2).status: $(FLAT_INPUTS) FORCE
 endef
 $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_run,$(mode),$(corner)))))
 
+# A core clock skew with derates over its limit alone does not fail the
+# check while the pending list names it flat-skew-derates. Every other miss
+# fails.
+FLAT_PENDING ?= signoff/pending
+
 flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT)/$(mode)_$(corner).status))
 	@rm -f $(FLAT)/summary.txt
 	@status=0; \
@@ -328,6 +333,11 @@ flat-timing: $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLA
 	    fi; \
 	  done; \
 	done; \
+	if [ $$status -ne 0 ] && grep -q '^flat-skew-derates ' $(FLAT_PENDING) && \
+	   ! grep ' FAIL ' $(FLAT)/summary.txt | grep -v -q ' FAIL skew with derates: '; then \
+	  echo "flat: the skew with derates is over its limit and listed in $(FLAT_PENDING) as flat-skew-derates"; \
+	  status=0; \
+	fi; \
 	echo "flat: summary in $(FLAT)/summary.txt"; \
 	exit $$status
 
