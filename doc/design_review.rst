@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. A second reading of the plan
 against the requirements added R2-1 to R2-4. Cases found while closing the first
-signed-off layouts were added as C-1 and onwards. Each row gives the failing case,
+signed-off layouts were added as C-1 and onwards, and findings of the power
+recovery for release 1.1 as P-1 and onwards. Each row gives the failing case,
 its severity, what the design does about it and the test or run that covers it.
 The status of each test is in the README's results table and in ``runs/``.
 
@@ -207,3 +208,45 @@ The status of each test is in the README's results table and in ``runs/``.
        odd cache alone. The RTL is unchanged.
      - Bench runs ``mbist``, ``mbist_traffic`` and ``latency`` (record Mutant
        survivors of the first signed-off draws)
+   * - P-1
+     - medium
+     - The register clock's tree was never timed flat, so its insertion delay
+       and skew went unchecked against the specification's clock limits,
+       which hold for every clock.
+     - Flat timing measures each clock of a mode, ``reg_clk`` beside ``clk``,
+       and fails when either is over its insertion or skew limit or reaches
+       none of its sinks.
+     - ``make flat-timing`` and ``make flat-timing-test`` (record Flat timing
+       of both clocks on release 1.0's outputs)
+   * - P-2
+     - high
+     - The core clock's flat skew with derates was 0.60 ns on sign-off's
+       parasitics and 0.61 ns on the hand-off's, at and over the 0.6 ns
+       limit, and no check judged it.
+     - Flat timing judges the skew with derates against the same limit. The
+       top's tree is not yet mended, so the miss stands in the pending list
+       as ``flat-skew-derates`` with its figure.
+     - ``make flat-timing`` (record Power recovery for release 1.1)
+   * - P-3
+     - medium
+     - The top's floorplan and placement stages printed a drop of 1.41% and
+       1.58% against the top's 1.2% and went on, while sign-off read 0.61%.
+       The estimate's power was 1.2 times too high, was compared with the
+       budget of the wrong power basis, and the router's solver read 1.3 to
+       1.5 times sign-off's drop on the same inputs.
+     - The stages solve the drop in sign-off's solver at 1.25 times the
+       sustained power and stop over the top's 1.5% at that basis. On
+       release 1.0's layout the estimate agrees with sign-off within 15%.
+     - ``make drop-estimate-test`` (record Top drop estimate against the
+       sign-off)
+   * - P-4
+     - medium
+     - The data banks were read in pairs on every beat and read again for a
+       block that their output registers held, the MBIST engines and the
+       strip's slot state and counters were clocked in every cycle, so the
+       workload drew 321.3 mW where the function needs far less.
+     - Each bank is read only for a block that a beat's texels use and that
+       its output register does not hold, and the idle registers load only
+       when they change.
+     - ``make power-breakdown`` on each whole sign-off run (records Power
+       breakdown of release 1.0 and Power recovery for release 1.1)

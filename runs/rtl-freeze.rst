@@ -28,6 +28,34 @@ whole sign-off run ended SIGNOFF PASS, with 99.8% of lines and 99.5% of
 branches covered and the mutation bars met (86.7% and 80%); the equivalence
 check proves the last netlist of each level equal to the RTL from reset.
 
+Changes after freeze for release 1.1
+------------------------------------
+
+Release 1.1 cuts the workload's power with the function, the memories and the
+ports unchanged. Each change below was judged by sign-off's power check on a
+routed partition (record Power recovery for release 1.1), and passes every run
+of the locked testbench.
+
+``49704a6`` (Read only the cache banks that a beat's texels use, make no
+speculative read behind a queued beat, and hold the MBIST address, data and
+expected values while no run is on)
+   Release 1.0's breakdown showed each data bank at 4.8 to 4.9 mW, read as a
+   pair on every beat although a BC1 block sits in one bank of its pair, and
+   the MBIST engine's 270 registers at about 5 uW each, clocked in every cycle
+   while idle (record Power breakdown of release 1.0). The partition fell
+   from 67.83 to 58.68 mW.
+
+``5bf9313`` (Read no bank again whose output register already holds the
+issued beat's block)
+   After the change above the banks still drew 14.0 mW, because each beat of
+   a group reads the block that the beat before it read. The partition fell
+   to 51.52 mW.
+
+``42d5737`` (Load the strip's slot state in groups of eight and the event
+counters' upper bits only on a carry)
+   The breakdown showed the 512 slot-state bits at 2.6 mW and the 384 counter
+   bits at 2.0 mW, all clocked in every cycle.
+
 Area and utilization at freeze
 ------------------------------
 
