@@ -273,6 +273,24 @@ each run's record.
      -
      -
      - Top drop estimate against the sign-off
+   * - ``tfe_pipe``
+     - final, layouts A, B, C1 and C2 of the power recovery, power only
+     - +0.430 (C1)
+     - 0
+     - +0.064 (C1)
+     - 0
+     - 0
+     - 61.4% (C1)
+     - Power recovery for release 1.1
+   * - ``tfe``
+     - final on partition C1, flat timing of the hand-off views
+     - +0.131 (flat)
+     - 0
+     - +0.056 (flat)
+     - 0
+     - 0
+     - strip 62.8%
+     - Power recovery for release 1.1
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first
