@@ -72,6 +72,7 @@ signoff: final-pipe abstract-pipe final-top
 	$(MAKE) utilization || status=1; \
 	$(MAKE) power-checks LEVEL=tfe_pipe || status=1; \
 	$(MAKE) power-checks LEVEL=tfe || status=1; \
+	$(MAKE) power-breakdown || status=1; \
 	$(MAKE) flat-timing FLAT_TOP_NETLIST=build/signoff/tfe/layout/final.v FLAT_PIPE_NETLIST=build/signoff/tfe_pipe/layout/final.v \
 	  FLAT_TOP_SPEF_slow=$$(ls build/signoff/tfe/parasitics/*slow*.spef 2>/dev/null) FLAT_TOP_SPEF_fast=$$(ls build/signoff/tfe/parasitics/*fast*.spef 2>/dev/null) \
 	  FLAT_PIPE_SPEF_slow=$$(ls build/signoff/tfe_pipe/parasitics/*slow*.spef 2>/dev/null) FLAT_PIPE_SPEF_fast=$$(ls build/signoff/tfe_pipe/parasitics/*fast*.spef 2>/dev/null) || status=1; \

@@ -144,16 +144,19 @@ worst-paths-test:
 # Power of both signed-off levels by group and by unit
 # The top's partitions count with the power of the partition's own run, as
 # in the sign-off total. BREAKDOWN_BASE names another run's breakdown folder
-# to print beside this one.
+# to print beside this one. Each level must stay within its power target,
+# 15% under release 1.0's workload power at the top.
 BREAKDOWN_RUNS ?= build/signoff/tfe_pipe build/signoff/tfe
 BREAKDOWN := build/power/breakdown
 POWER_BREAKDOWN := $(PYTHON) scripts/power_breakdown.py
+POWER_TARGET_tfe_pipe := 57.7
+POWER_TARGET_tfe := 273
 
 .PHONY: power-breakdown power-breakdown-test
 power-breakdown:
 	@for run in $(BREAKDOWN_RUNS); do \
 	  level=$$(basename $$run); \
-	  $(POWER_BREAKDOWN) report --out $$run --to $(BREAKDOWN)/$$level || exit 1; \
+	  $(POWER_BREAKDOWN) report --out $$run --to $(BREAKDOWN)/$$level --max-mw $$(case $$level in tfe) echo $(POWER_TARGET_tfe);; *) echo $(POWER_TARGET_tfe_pipe);; esac) || exit 1; \
 	  if [ -n "$(BREAKDOWN_BASE)" ]; then \
 	    $(POWER_BREAKDOWN) compare $(BREAKDOWN_BASE)/$$level $(BREAKDOWN)/$$level --names base this || exit 1; \
 	  fi; \
@@ -166,7 +169,8 @@ BREAKDOWN_TEST_RUN := $(firstword $(BREAKDOWN_RUNS))
 BREAKDOWN_FAULTS := truncate:'the instances add up to' \
   header:'has the header' \
   number:'does not parse' \
-  missing:'instances.tsv is missing'
+  missing:'instances.tsv is missing' \
+  target:'over the target of'
 power-breakdown-test:
 	@mkdir -p build/power/breakdown-test
 	@$(POWER_BREAKDOWN) report --out $(BREAKDOWN_TEST_RUN) --to build/power/breakdown-test/untouched \
@@ -175,7 +179,8 @@ power-breakdown-test:
 	@for case in $(BREAKDOWN_FAULTS); do \
 	  fault=$${case%%:*}; expected=$${case#*:}; copy=build/power/breakdown-test/$$fault; log=$$copy.log; \
 	  $(POWER_BREAKDOWN) plant --out $(BREAKDOWN_TEST_RUN) --fault $$fault --to $$copy || exit 1; \
-	  if $(POWER_BREAKDOWN) report --out $$copy --to $$copy/tables > $$log 2>&1; then \
+	  if [ $$fault = target ]; then target='--max-mw 1.0'; else target=; fi; \
+	  if $(POWER_BREAKDOWN) report --out $$copy --to $$copy/tables $$target > $$log 2>&1; then \
 	    echo "power-breakdown-test: the $$fault report passed"; exit 1; \
 	  fi; \
 	  if ! grep -q "^FAIL breakdown: .*$$expected" $$log; then \

@@ -202,6 +202,8 @@ def plant(out, fault, to):
         lines[len(lines) // 2] = "\t".join(fields)
     elif fault == "missing":
         lines = None
+    elif fault == "target":
+        pass
     else:
         raise BreakdownError(f"unknown fault {fault}")
     if lines is not None:
@@ -214,6 +216,7 @@ def main():
     report = commands.add_parser("report")
     report.add_argument("--out", required=True, type=Path, help="the level's sign-off folder")
     report.add_argument("--to", required=True, type=Path, help="folder for groups.csv and units.csv")
+    report.add_argument("--max-mw", type=float, help="the level's power target")
     both = commands.add_parser("compare")
     both.add_argument("before", type=Path)
     both.add_argument("after", type=Path)
@@ -229,6 +232,10 @@ def main():
             write_tables(result, args.to)
             print_tables(result)
             say(f"breakdown: wrote {args.to}/groups.csv and units.csv")
+            if args.max_mw is not None:
+                if result["total"] > args.max_mw:
+                    raise BreakdownError(f"{result['name']} draws {result['total']:.2f} mW, over the target of {args.max_mw} mW")
+                say(f"breakdown: {result['name']} draws {result['total']:.2f} mW, within the target of {args.max_mw} mW")
         elif args.command == "compare":
             compare(args.before, args.after, args.names)
         else:

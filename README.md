@@ -81,6 +81,19 @@ release 1.0's sign-off outputs it passes at 0.599 ns, and on release 1.0's
 hand-off it fails at 0.613 ns in every mode at the slow corner (Flat timing
 of both clocks on release 1.0's outputs).
 
+Release 1.1, which must draw at most 273 mW in the sign-off workload with
+each partition at most 57.7 mW, is under way on `main` and not yet signed
+off. The cache banks are now read only for the blocks that a beat uses and
+not again for a block that their output registers hold, and idle registers
+of the MBIST engines, the strip's slot state and its event counters no
+longer load in every cycle. On its routed layout the partition draws
+51.52 mW in sign-off's power check alone, against 67.83 mW in release 1.0
+(record Power recovery for release 1.1). No whole sign-off run has been made
+on these layouts yet. One item is open in `signoff/pending`: the top's flat
+clock skew with derates, 0.670 ns against 0.6 ns on the hand-off views.
+`make power-breakdown` gives each level's power by group and by unit from a
+whole sign-off run (record Power breakdown of release 1.0).
+
 ## Building, testing, signing off and the hand-off
 
 The test command, which `.ci/run` calls, is
@@ -138,6 +151,7 @@ Other targets:
 | `make handoff-views` | Writes the views alone, as CI does |
 | `make flat-timing`, `make flat-timing-test` | Times the top with its four partitions flat in every mode at the slow and fast corners, with the insertion and skew of `clk` and `reg_clk`; plants a missing parasitics read and clock faults that must fail it |
 | `make power-checks LEVEL=tfe_pipe` (or `tfe`), `make power-checks-test` | Scaled static drop and supply current density from a whole sign-off run's output |
+| `make power-breakdown`, `make power-breakdown-test` | Each level's sign-off power by group and by unit with shares, into `build/power/breakdown/` (`BREAKDOWN_BASE=FOLDER` prints another run's beside it); plants a cut, mislabelled, garbled and missing report that must fail it |
 | `make worst-paths` | Lists the five worst setup and hold paths of each level's sign-off run, with depth and floorplan region |
 | `make pictures` | Draws the pictures in `doc/images/` from the final layouts |
 | `make signoff` | Everything above that signs the design off, as described |
