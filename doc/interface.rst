@@ -486,7 +486,11 @@ Data stage
 ----------
 
 The data stage takes beats strictly in order from a 40-entry probe queue. A hit
-reads both banks at the beat's index. A miss takes the next fill from the
+reads, at the beat's index, only the banks that hold a block which the beat's
+texels use: a BC1 block lies in the bank of its block column, and a BC2 or
+BC3 block fills both. A bank whose output register still holds that index
+from its last read, with no write to the cache since, is not read again. A
+miss takes the next fill from the
 pipe's fill queue, writes it at the beat's index and uses it in the same cycle,
 so earlier beats still see the old line and later ones the new line. A beat
 that misses in both caches takes two fills, the even cache's first. The data
