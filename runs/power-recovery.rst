@@ -98,6 +98,56 @@ The four data banks fell from 4.8 to 4.9 mW each to 0.8 to 1.4 mW, and
 ``u_mbist`` from 1.480 to 0.125 mW. The clock network is unchanged at
 17.4 mW, now a third of the partition.
 
+Top
+---
+
+The top's layout on partition C1 was judged the same way with
+``signoff run signoff/tfe.toml --only power``. Without a whole run of the
+partition beside it, that run counts the partitions at nothing, so its
+42.66 mW is the strip's own power. The strip drew 49.94 mW in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip group
+     - Release 1.0
+     - C1
+     - Change
+   * - Macros
+     - 10.655 mW
+     - 10.655 mW
+     - 0.000 mW
+   * - Clock tree buffers
+     - 10.869 mW
+     - 8.320 mW
+     - -2.549 mW
+   * - Clock gates
+     - 2.228 mW
+     - 2.562 mW
+     - +0.334 mW
+   * - Flip-flops
+     - 19.545 mW
+     - 14.458 mW
+     - -5.087 mW
+   * - Other logic
+     - 6.595 mW
+     - 6.611 mW
+     - +0.016 mW
+   * - Leakage
+     - 0.050 mW
+     - 0.050 mW
+     - 0.000 mW
+   * - Total
+     - 49.942 mW
+     - 42.656 mW
+     - -7.286 mW
+
+The slot state fell from 2.675 to 0.178 mW, the event counters from 2.942 to
+1.282 mW and the fill buffer with its MBIST engine from 11.490 to 10.788 mW.
+With the four partitions at 51.52 mW each, the top would draw about
+248.7 mW, 22.6% under release 1.0's 321.3 mW and within the 273 mW target.
+Only a whole sign-off run of both levels gives the figure that counts.
+
 What was tried and not kept
 ---------------------------
 
