@@ -2,10 +2,10 @@
 """Plant one functional fault in a flat layout netlist.
 
 The fault inverts the D input of the register behind an output port: the
-port's driver is followed back through buffers to a register, and an inverter
-is put between that register's D pin and the net that fed it. An equivalence
-check of the result against the RTL has to find a difference one clock after
-the register loads.
+port's driver is followed back through buffers and inverters to a register,
+and an inverter is put between that register's D pin and the net that fed
+it. An equivalence check of the result against the RTL has to find a
+difference one clock after the register loads.
 
 Usage: plant_netlist_fault.py NETLIST PORT OUT
 Exits 1, with the reason, when the port, its driver or the register is not
@@ -17,7 +17,7 @@ import sys
 
 INSTANCE = re.compile(r"^ (sg13g2_\w+) (\\\S+ |\S+) \((.*?)\);$", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)")
-BUFFERS = re.compile(r"sg13g2_(buf|dlygate)\w*$")
+BUFFERS = re.compile(r"sg13g2_(buf|dlygate|inv)\w*$")
 REGISTERS = re.compile(r"sg13g2_\w*df\w*$")
 
 
@@ -45,7 +45,7 @@ def main():
     if not instances:
         fail(f"no cell instances read from {netlist}")
 
-    # Follow the port back through buffers to a register
+    # Follow the port back through buffers and inverters to a register
     net = port
     path = []
     for _ in range(8):
@@ -56,10 +56,10 @@ def main():
         if REGISTERS.match(cell):
             break
         if not BUFFERS.match(cell) or "A" not in pins:
-            fail(f"{net} is driven by {cell} {name}, neither a buffer nor a register")
+            fail(f"{net} is driven by {cell} {name}, neither a buffer, an inverter nor a register")
         net = pins["A"]
     else:
-        fail(f"no register within eight buffers of {port}")
+        fail(f"no register within eight buffers or inverters of {port}")
     if "D" not in pins:
         fail(f"register {name} has no D pin")
 
