@@ -148,6 +148,25 @@ With the four partitions at 51.52 mW each, the top would draw about
 248.7 mW, 22.6% under release 1.0's 321.3 mW and within the 273 mW target.
 Only a whole sign-off run of both levels gives the figure that counts.
 
+Mutants on the new RTL
+----------------------
+
+``signoff run signoff/tfe_pipe.toml --only mutants`` on the new RTL passed
+both bars: 26 of 30 mutants caught (86.7%) and 17 of 20 in control. Two
+survivors are new and lie in the changed logic:
+
+* Survivor 6 holds bit 1 of a BC1 beat's even banks at 1, so bank 1 is read
+  for a footprint that uses only bank 0. The texels are the same and only
+  the power rises, so no bench, the locked one included, can tell it apart.
+* Survivor 95 loads ``odd_bank1_out`` in every cycle. A bank that is not
+  enabled keeps its output, so the register takes the value of its last
+  read again in the kit's model, and the texels are the same. Only the power
+  rises.
+
+Both change the power alone, which the bench does not measure, and the
+locked bench is not changed in this job. The other five survivors were not
+analysed again in this session.
+
 What was tried and not kept
 ---------------------------
 
