@@ -224,9 +224,11 @@ The status of each test is in the README's results table and in ``runs/``.
        parasitics and 0.61 ns on the hand-off's, at and over the 0.6 ns
        limit, and no check judged it.
      - Flat timing judges the skew with derates against the same limit. The
-       top's tree is not yet mended, so the miss stands in the pending list
-       as ``flat-skew-derates`` with its figure.
-     - ``make flat-timing`` (record Power recovery for release 1.1)
+       top's clock gates share their registers out by place, the tree is
+       built of buffers alone and evened out on the routed wires, which
+       brings it to 0.49 ns on the hand-off views.
+     - ``make flat-timing`` (records Power recovery for release 1.1 and Top
+       clock skew for release 1.1)
    * - P-3
      - medium
      - The top's floorplan and placement stages printed a drop of 1.41% and
@@ -250,3 +252,11 @@ The status of each test is in the README's results table and in ``runs/``.
        when they change.
      - ``make power-breakdown`` on each whole sign-off run (records Power
        breakdown of release 1.0 and Power recovery for release 1.1)
+   * - P-5
+     - medium
+     - The top's own tree report left out the buffer macros' BIST clock
+       pins, which were the latest sinks, so it read 0.47 ns of skew with
+       derates where flat timing read 0.68 ns on the same layout.
+     - The report counts every clock pin of the buffer macros.
+     - The ``tree:`` lines of the top's stages against ``make flat-timing``
+       (record Top clock skew for release 1.1)

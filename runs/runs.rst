@@ -291,6 +291,16 @@ each run's record.
      - 0
      - strip 62.8%
      - Power recovery for release 1.1
+   * - top
+     - final, top clock gates regrouped, tree of buffers evened on the
+       routes; flat timing of the hand-off views
+     - +0.151 (flat)
+     - 0
+     - +0.050 (flat)
+     - 0
+     - 0
+     - strip 61.8%
+     - Top clock skew for release 1.1
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first

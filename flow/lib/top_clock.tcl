@@ -132,9 +132,6 @@ proc report_flat_tree {dir} {
       }
     }
     foreach pin [buffer_macro_clock_pins] {
-      if {[string match *BIST* $pin]} {
-        continue
-      }
       set times [clock_arrival $name $pin]
       if {$times ne ""} {
         dict lappend arrivals macros {*}$times
@@ -185,4 +182,169 @@ proc report_hold_setup {dir} {
     report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded \
       > $dir/hold_paths_$name.rpt
   }
+}
+
+# Hand back the pin that drives a net, through plain buffers
+proc root_driver {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return "pin [$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "none"
+}
+
+# Group points by single linkage within a distance; hands back lists of indices
+proc link_points {points limit} {
+  set count [llength $points]
+  set group [lrepeat $count -1]
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    if {[lindex $group $i] >= 0} {
+      continue
+    }
+    set members [list $i]
+    lset group $i $i
+    set stack [list $i]
+    while {[llength $stack]} {
+      set j [lindex $stack end]
+      set stack [lrange $stack 0 end-1]
+      lassign [lindex $points $j] xj yj
+      for {set k 0} {$k < $count} {incr k} {
+        if {[lindex $group $k] >= 0} {
+          continue
+        }
+        lassign [lindex $points $k] xk yk
+        if {abs($xk - $xj) + abs($yk - $yj) <= $limit} {
+          lset group $k $i
+          lappend members $k
+          lappend stack $k
+        }
+      }
+    }
+    lappend groups $members
+  }
+  return $groups
+}
+
+# Share the registers of clock gates with the same inputs out by place
+# Synthesis cuts the registers of one enable into gates of eight or fewer in
+# name order, so one gate can hold a few bits of two registers that the placer
+# puts hundreds of microns apart, and the tree below it then needs three or
+# four levels that the routes stretch further. Gates whose clock, enable and
+# test enable come from the same pins through plain buffers are taken as one
+# set: their registers are grouped by single linkage at the given distance in
+# um, each group gets as many of the set's gates as it needs for eight
+# registers a gate, and each gate moves to the centre of its registers. Every
+# register keeps a gate with the same inputs, and no gate is added. A set
+# whose groups need more gates than it has keeps its registers as they are.
+proc regroup_clock_gates {distance} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $distance]
+  set per_gate 8
+  set sets [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set key {}
+    foreach pin {CLK GATE SCE} {
+      lappend key [root_driver [[$inst findITerm $pin] getNet]]
+    }
+    dict lappend sets $key $inst
+  }
+  set regrouped 0
+  set kept 0
+  set moved 0
+  set removed 0
+  dict for {key gates} $sets {
+    set sinks {}
+    set points {}
+    set largest 0
+    foreach gate $gates {
+      set count 0
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks $iterm
+          lappend points [[$iterm getInst] getLocation]
+          incr count
+        }
+      }
+      set largest [expr {max($largest, $count)}]
+    }
+    if {[llength $sinks] == 0 || $largest > $per_gate} {
+      continue
+    }
+    set groups [link_points $points $limit]
+
+    # Cut each group into runs along x, as many as eight registers a gate need
+    set runs {}
+    foreach members $groups {
+      set order [lsort -integer -command [list apply {{points a b} {
+        expr {[lindex $points $a 0] - [lindex $points $b 0]}
+      }} $points] $members]
+      set pieces [expr {([llength $order] + $per_gate - 1) / $per_gate}]
+      set size [expr {([llength $order] + $pieces - 1) / $pieces}]
+      for {set start 0} {$start < [llength $order]} {incr start $size} {
+        lappend runs [lrange $order $start [expr {$start + $size - 1}]]
+      }
+    }
+    if {[llength $runs] > [llength $gates]} {
+      incr kept [llength $gates]
+      continue
+    }
+    if {[llength $groups] > 1} {
+      incr regrouped [llength $gates]
+    }
+
+    # Connect each run to a gate of the set; a gate left over keeps nothing
+    # and is removed
+    set index 0
+    foreach gate $gates {
+      set net [[$gate findITerm GCLK] getNet]
+      if {$index >= [llength $runs]} {
+        foreach iterm [$gate getITerms] {
+          $iterm disconnect
+        }
+        odb::dbInst_destroy $gate
+        odb::dbNet_destroy $net
+        incr removed
+        continue
+      }
+      set run [lindex $runs $index]
+      incr index
+      set sx 0
+      set sy 0
+      foreach i $run {
+        set iterm [lindex $sinks $i]
+        if {[$iterm getNet] ne $net} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        lassign [lindex $points $i] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set cx [expr {$sx / [llength $run]}]
+      set cy [expr {$sy / [llength $run]}]
+      lassign [$gate getLocation] gx gy
+      if {[llength $groups] > 1 || abs($gx - $cx) + abs($gy - $cy) > $limit} {
+        $gate setLocation $cx $cy
+        $gate setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  puts "clock: [dict size $sets] sets of clock gates with the same inputs, $regrouped gates of sets with registers more than $distance um apart regrouped, $kept gates kept as they were, $moved gates moved to their registers, $removed gates left without registers removed"
 }

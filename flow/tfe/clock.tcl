@@ -1,11 +1,21 @@
 # Top clock tree
 
 source [file join [file dirname [info script]] setup.tcl]
+source $::env(ROUTER_STEPS)
 source [file join [file dirname [info script]] .. lib report.tcl]
 source [file join [file dirname [info script]] .. lib top_clock.tcl]
 
 set report_dir [file dirname $::env(STAGE_OUTPUT)]
 set block [ord::get_db_block]
+
+# Share the registers of gates with the same enable out by place
+# In the first layouts of release 1.1 the latest registers of the strip sat
+# 400 to 550 um from their gate, four buffer levels below it, and the global
+# routes brought them 0.2 to 0.3 ns after the rest (record Power recovery for
+# release 1.1). 150 um is about the reach of one leaf buffer's eight sinks.
+regroup_clock_gates 150
+detailed_placement
+check_placement
 
 # Build both trees from their west-edge ports
 # Leaves drive eight sinks at most, the kit's fanout limit. Each partition
@@ -14,8 +24,10 @@ set block [ord::get_db_block]
 # 0.1 ns leaves room in the flat limit of 0.6 ns for the partitions' own
 # spread and for what routing adds: with 0.2 ns the globally routed tree
 # spread over 0.54 ns, against 0.41 ns. The trunks get their rule below, so
-# the builder lays no rule of its own.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -apply_ndr none
+# the builder lays no rule of its own. Buffers alone build the tree, since
+# the inverter pairs that the builder put below each clock gate routed later
+# than the rest.
+build_clock_tree_of_buffers -sink_clustering_size 8 -max_skew 0.1 -apply_ndr none
 estimate_parasitics -placement
 
 # Route each trunk from the root to a partition's clk pin at twice the width

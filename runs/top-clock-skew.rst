@@ -1,0 +1,172 @@
+Top clock skew for release 1.1
+==============================
+
+On the first top layout of release 1.1, flat timing of the hand-off views
+read a core clock skew of 0.48 ns, and 0.670 ns with derates, against the
+0.6 ns skew limit (record Power recovery for release 1.1). The skew with
+derates is the latest late arrival less the earliest early arrival, with the
+5% derates on the whole path. At an insertion of about 2.7 ns the derates
+alone take 0.26 ns of it, so the spread of the late arrivals has to stay
+under about 0.33 ns.
+
+Cause
+-----
+
+Three things made the spread, each read from the arrivals of every sink in
+the routed layout.
+
+- Synthesis cuts the registers of one enable into clock gates of eight or
+  fewer in name order. In the miss table one gate held two bits of a slot
+  entry and four bits of its line entry, which the placer put 400 to 550 um
+  apart, because each sits beside its own data. The tree below such a gate
+  had three or four levels, and these registers were the latest of the strip.
+- The tree builder put an inverter pair below every gate, 0.17 ns, and the
+  routed wires stretched the gated branches more than the estimate had.
+- The fill buffer's BIST clock gate drives the clock pins of four macros up
+  to 370 um from it. Its pins came at 2.71 ns, 0.13 ns after the latest
+  register, while the partitions' own BIST clock pins came earliest (2.03 ns
+  early). The flow's own tree report left the BIST clock pins out, so it read
+  0.47 ns with derates where flat timing read 0.68 ns on the same layout.
+
+Fix
+---
+
+- The clock stage regroups the registers of gates with the same clock,
+  enable and test enable, traced back through plain buffers. The registers of
+  such a set are grouped by single linkage at 150 um, and each group gets as
+  many of the set's gates as it needs for eight registers a gate. No gate is
+  added, so each register keeps a gate with the same inputs, and the 343
+  gates that are left without registers are removed. 335 sets were found, and
+  303 gates were in sets whose registers lay more than 150 um apart.
+- The tree is built of buffers alone, which puts one buffer below a gate in
+  place of the inverter pair.
+- The ECO stage evens out the routed tree before its timing repair, with a
+  skew aim of 0.2 ns. Its rounds took the router's skew from 311 ps to 217 ps
+  and moved the partitions' registers about 0.24 ns later.
+- The flow's tree report counts the buffer macros' BIST clock pins, as flat
+  timing does.
+
+Attempts
+--------
+
+Each line is one top layout from the same partition, judged by the eco
+stage's tree report and worst slow-corner setup slack. The tree figures in
+the rows above the last two leave the BIST clock pins out, as the report then
+did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Layout
+     - Skew with derates (ns)
+     - Setup (ns)
+     - Note
+   * - Release 1.1's first layout
+     - 0.66
+     - +0.131
+     - flat 0.670 ns
+   * - Copies of a gate for each group more than 150 um away, every gate
+       moved to its registers
+     - 0.57
+     - +0.027
+     - equivalence gives no answer
+   * - Copies, only split and far gates moved
+     - 0.60
+     - +0.068
+     -
+   * - Copies, clock nets on Metal3 to Metal5
+     - 0.58
+     - +0.011
+     -
+   * - Copies, clock nets on Metal4 and Metal5, clock wires estimated on Metal4
+     - 0.64
+     - +0.059
+     -
+   * - Copies, tree skew bound 0.2 ns
+     - 0.55
+     - +0.024
+     -
+   * - Copies, buffers alone
+     - 0.51
+     - +0.066
+     -
+   * - Copies, buffers alone, tree skew bound 0.2 ns
+     - 0.90
+     - +0.031
+     -
+   * - Copies at 250 um, buffers alone
+     - 0.47
+     - +0.058
+     -
+   * - Buffers alone, no copies
+     - 0.65
+     - +0.062
+     - equivalence passes
+   * - Regrouped gates, inverter pairs
+     - 0.64
+     - +0.207
+     - equivalence passes
+   * - Regrouped gates, buffers alone
+     - 0.47
+     - +0.153
+     - flat 0.68 ns, BIST pins 2.71 ns
+   * - Regrouped gates, buffers alone, routed tree evened (kept)
+     - 0.48
+     - +0.151
+     - flat 0.49 ns, equivalence passes
+
+Copies of a gate were given up. The equivalence check pairs a copied clock
+gate only when registers are paired one to one, and the netlist's registers
+are free, so it reported every gate as a register without a partner and gave
+no answer. Moving every gate to its registers also lengthened the enable
+paths: global routing then read -1.2 ns of setup after repair, which only the
+ECO recovered. The router's evening of the routed tree, placed after the ECO
+had set its hold margins on the buffer macros, changed no cell, because the
+hold slack left it no room, so it runs ahead of them.
+
+Result
+------
+
+``make flat-timing`` on the hand-off views of the kept layout, slow corner:
+
+::
+
+  flat: func slow tree: strip 2.52 to 2.76 ns, u_pipe0 2.53 to 2.65 ns, u_pipe1 2.52 to 2.65 ns, u_pipe2 2.51 to 2.63 ns, u_pipe3 2.51 to 2.64 ns, 56103 sinks, 56 not reached
+  flat: func slow setup 0.151 ns (0 failing) hold 0.185 ns (0 failing) insertion 2.76 ns skew 0.25 ns (0.49 ns with derates)
+  flat: func slow reg_clk insertion 0.72 ns skew 0.06 ns (0.12 ns with derates)
+  flat: func fast setup 1.818 ns (0 failing) hold 0.050 ns (0 failing) insertion 1.20 ns skew 0.11 ns (0.22 ns with derates)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, flat, slow corner
+     - First layout of 1.1
+     - Kept layout
+   * - Core clock skew
+     - 0.48 ns
+     - 0.25 ns
+   * - Skew with derates
+     - 0.670 ns
+     - 0.49 ns
+   * - Insertion
+     - not recorded
+     - 2.76 ns
+   * - Setup, hold (fast corner)
+     - +0.131, +0.056 ns
+     - +0.151, +0.050 ns
+   * - Strip clock gates, tree cells
+     - 1,226, not counted
+     - 883, 1,322
+
+The mbist and shift modes read the same tree figures. ``make
+equivalence-top`` proves the kept layout's netlist equal to the RTL (3690 of
+3690 points, 8254 state bits against 8597 before the gates were removed).
+With the strip's sustained activity the layout's own estimate puts the
+strip's clock gates at 4.51 mW and its tree buffers at 16.20 mW; the sign-off
+power of the whole run is in the release record. The skew with derates no
+longer stands in ``signoff/pending``.
+
+Not done: the partition's tree is unchanged, and its BIST clock pins are
+still its earliest sinks.
