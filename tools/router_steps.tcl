@@ -52,11 +52,12 @@ proc build_clock_tree_of_buffers {args} {
 }
 
 # Even out a routed clock tree, routing and extracting each round again
-# A round is kept when the skew falls and the total of the failing slack does
-# not grow; a round that loses is taken back.
-# max_skew: skew to aim at in ns. extract_args: options of
-# extract_parasitics. route_args: options of detailed_route.
-proc even_routed_clock_tree {max_skew extract_args route_args} {
-  repair_clock_tree -max_skew $max_skew -judge_by total_slack -rounds 3 \
+# Rounds are judged by skew alone, and the timing repair that follows mends
+# the data paths. Judged by the failing slack as well, the rounds were all
+# taken back on a top layout that routed with -0.19 ns of setup.
+# max_skew: skew to aim at in ns. rounds: most rounds. extract_args: options
+# of extract_parasitics. route_args: options of detailed_route.
+proc even_routed_clock_tree {max_skew rounds extract_args route_args} {
+  repair_clock_tree -max_skew $max_skew -no_timing -rounds $rounds \
     -extract_args $extract_args -route_args $route_args
 }
