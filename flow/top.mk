@@ -99,12 +99,20 @@ $(TOP)/$(1)/tfe.odb $(TOP)/$(1)/tfe.def &: $(TOP)/$(1)/stamp
 endef
 
 # Clock trees with setup and hold repair, global route with antenna repair
-# and fill, detailed route, the ECO on the routed database, and the final
-# database
+# and fill, detailed route, the routed tree evened out, the ECO on the routed
+# database, and the final database
 $(eval $(call top_stage,clock,place,clock))
 $(eval $(call top_stage,global_route,clock,global_route))
 $(eval $(call top_stage,route,global_route,route))
-$(eval $(call top_stage,eco,route,eco))
+$(eval $(call top_stage,eco,even,eco))
+
+# The routed tree is evened with the slow corner alone, ahead of the ECO
+$(TOP)/even/stamp: $(TOP)/route/tfe.odb $(PIPE)/abstract/tfe_pipe_slow.lib FORCE
+	$(call write_stamp,$(TOP)/route/tfe.odb $(TOP_TREE_INPUTS) flow/tfe/even.tcl,$(TOP_ALL_MODES))
+
+$(TOP)/even/tfe.odb $(TOP)/even/tfe.def &: $(TOP)/even/stamp
+	$(call run_stage,flow/tfe/even.tcl,MODES='$(TOP_ALL_MODES)' SDC_FUNC=$(TOP_SDC_FUNC) SDC_MBIST=$(TOP_SDC_MBIST) SDC_SHIFT=$(TOP_SDC_SHIFT) $(TOP_VIEWS) STAGE_INPUT=$(TOP)/route/tfe.odb STAGE_OUTPUT=$(TOP)/even/tfe)
+	@grep -h '^tree:' $(TOP)/even/tfe.log || true
 $(eval $(call top_stage,final,eco,finish))
 
 .PHONY: clock-top route-top final-top

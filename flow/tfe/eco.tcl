@@ -11,20 +11,6 @@ set report_dir [file dirname $::env(STAGE_OUTPUT)]
 file mkdir $report_dir
 set extract_args [list -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules]
 
-# Even out the clock tree on the routed wires
-# The tree builder balances on estimated wires. On the routed layout of
-# release 1.1 the fill buffer's BIST clock pins came 0.2 ns after the strip's
-# registers and the partitions' clk pins 0.15 ns before them, which put the
-# flat skew with derates at 0.68 ns against 0.6 ns. The aim of 0.2 ns is what
-# the builder reached on estimated wires. The tree is evened ahead of the hold
-# margins below, which left it no room to move.
-remove_fillers
-extract_parasitics {*}$extract_args
-even_routed_clock_tree 0.2 $extract_args [list -output_drc $report_dir/drc.rpt]
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-
 # Hold the buffer macros' inputs to 0.1 ns of hold and the registers' to 0.03 ns
 # The extra 0.07 ns stands as a hold uncertainty on the macros' clock pins
 # while the ECO judges and repairs.

@@ -88,6 +88,17 @@ set core_height [expr {ceil(max($needed_height, $least_height) / $row_height) * 
 
 set margin_x [expr {6 * $site_width}]
 set margin_y $row_height
+
+# Hold the die to the outline frozen at RTL freeze
+# The specification's partition outline is at most 2,850,000 um2. Release
+# 1.1's cache logic asked for 270 rows, a die of 2,888,600 um2, so the core
+# keeps the rows that fit the outline and the cells stand a little denser.
+set outline_limit 2850000.0
+set most_height [expr {floor(($outline_limit / ($core_width + 2 * $margin_x) - 2 * $margin_y) / $row_height) * $row_height}]
+if {$core_height > $most_height} {
+  puts [format "floorplan: core height %.2f um held to %.2f um by the outline of %.0f um2" $core_height $most_height $outline_limit]
+  set core_height $most_height
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um at %.1f%%, %.1f%% expected once placed and repaired" \
