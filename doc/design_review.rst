@@ -226,7 +226,7 @@ The status of each test is in the README's results table and in ``runs/``.
      - Flat timing judges the skew with derates against the same limit. The
        top's clock gates share their registers out by place, the tree is
        built of buffers alone and evened out on the routed wires, which
-       brings it to 0.49 ns on the hand-off views.
+       brings it to 0.53 ns on the hand-off views.
      - ``make flat-timing`` (records Power recovery for release 1.1 and Top
        clock skew for release 1.1)
    * - P-3
@@ -260,3 +260,13 @@ The status of each test is in the README's results table and in ``runs/``.
      - The report counts every clock pin of the buffer macros.
      - The ``tree:`` lines of the top's stages against ``make flat-timing``
        (record Top clock skew for release 1.1)
+   * - P-6
+     - high
+     - The partition's floorplan sized its core from the netlist's cells, so
+       release 1.1's larger cache logic grew the die to 2,888,600 um2 and the
+       top's to 14,136,800 um2, past the outlines frozen at RTL freeze, and
+       only sign-off's goals found it.
+     - The floorplan keeps the rows that fit the frozen outline and prints
+       when it holds the core to them. The cells then stand at 62.0%.
+     - The ``floorplan:`` line of the partition's floorplan stage and
+       sign-off's ``goals`` (record Working sign-off of release 1.1)

@@ -160,6 +160,11 @@ clock pins. The partitions' latency is taken from their own timing views when
 the top's tree is built: the tree builder balances each partition's ``clk``
 pin, with the latency that its view states, against the strip's registers
 and the buffer macros' clock pins. Leaves drive eight sinks at most.
+Before the tree is built, the strip's clock gates with the same clock,
+enable and test enable share their registers out by place, so that no gate
+drives registers far apart. The tree is built of buffers alone, and once the
+top is routed it is evened out on the extracted wires at the slow corner,
+ahead of the ECO (record Top clock skew for release 1.1).
 ``reg_clk`` has a tree of its own for the register block, and the same
 limits hold for it, measured flat at its registers.
 

@@ -35,24 +35,28 @@ Fix
   enable and test enable, traced back through plain buffers. The registers of
   such a set are grouped by single linkage at 150 um, and each group gets as
   many of the set's gates as it needs for eight registers a gate. No gate is
-  added, so each register keeps a gate with the same inputs, and the 343
-  gates that are left without registers are removed. 335 sets were found, and
-  303 gates were in sets whose registers lay more than 150 um apart.
+  added, so each register keeps a gate with the same inputs, and the gates
+  that are left without registers are removed. On the kept layout 335 sets
+  were found, 354 gates were in sets whose registers lay more than 150 um
+  apart, and 345 gates were removed.
 - The tree is built of buffers alone, which puts one buffer below a gate in
   place of the inverter pair.
-- The ECO stage evens out the routed tree before its timing repair, with a
-  skew aim of 0.2 ns. Its rounds took the router's skew from 311 ps to 217 ps
-  and moved the partitions' registers about 0.24 ns later.
+- A stage between detailed routing and the ECO evens out the routed tree,
+  with a skew aim of 0.2 ns and at most five rounds judged by skew alone, in
+  a session that holds the slow corner only. The ECO's repair then mends
+  setup and hold. On the kept layout the rounds took the router's skew from
+  505 ps to 296 ps and moved the partitions' registers about 0.25 ns later.
 - The flow's tree report counts the buffer macros' BIST clock pins, as flat
   timing does.
 
 Attempts
 --------
 
-Each line is one top layout from the same partition, judged by the eco
-stage's tree report and worst slow-corner setup slack. The tree figures in
-the rows above the last two leave the BIST clock pins out, as the report then
-did.
+Each line is one top layout, the last two with the partition at its frozen
+outline and the others with the taller partition of the first layout, judged
+by the eco stage's tree report and worst slow-corner setup slack. The tree figures up
+to the row of regrouped gates with buffers alone leave the BIST clock pins
+out, as the report then did.
 
 .. list-table::
    :header-rows: 1
@@ -111,10 +115,30 @@ did.
      - 0.47
      - +0.153
      - flat 0.68 ns, BIST pins 2.71 ns
-   * - Regrouped gates, buffers alone, routed tree evened (kept)
+   * - Regrouped gates, buffers alone, routed tree evened in the ECO,
+       rounds judged by the failing slack too
      - 0.48
      - +0.151
      - flat 0.49 ns, equivalence passes
+   * - The same scripts with the partition back at its frozen outline
+     - 0.69
+     - +0.114
+     - every evening round taken back
+   * - Evened in a stage of its own at the slow corner, rounds judged by
+       skew (kept)
+     - 0.53
+     - +0.088
+     - flat 0.53 ns, equivalence passes
+
+The partition's first working sign-off of release 1.1 then failed its
+outline goal (record Working sign-off of release 1.1), so its core went back
+to the 266 rows of the frozen outline. The top's placement changed with it,
+and on that layout one net below a strip trunk routed at 0.29 pF where the
+tree builder had estimated 0.09 pF, which put its 14 registers 0.3 ns late.
+The routed tree came with -0.19 ns of setup, and every round of the evening
+that also weighed the failing slack was taken back. Judged by skew alone,
+five rounds brought the skew with derates to 0.53 ns and setup to -0.35 ns,
+which the ECO's repair recovered.
 
 Copies of a gate were given up. The equivalence check pairs a copied clock
 gate only when registers are paired one to one, and the netlist's registers
@@ -123,50 +147,53 @@ no answer. Moving every gate to its registers also lengthened the enable
 paths: global routing then read -1.2 ns of setup after repair, which only the
 ECO recovered. The router's evening of the routed tree, placed after the ECO
 had set its hold margins on the buffer macros, changed no cell, because the
-hold slack left it no room, so it runs ahead of them.
+hold slack left it no room. With the fast corner loaded, it still took its
+rounds back for 13 ps of hold in the mbist and shift modes, so it runs in a
+session of its own at the slow corner.
 
 Result
 ------
 
-``make flat-timing`` on the hand-off views of the kept layout, slow corner:
+``make flat-timing`` on the hand-off views of the kept layout:
 
 ::
 
-  flat: func slow tree: strip 2.52 to 2.76 ns, u_pipe0 2.53 to 2.65 ns, u_pipe1 2.52 to 2.65 ns, u_pipe2 2.51 to 2.63 ns, u_pipe3 2.51 to 2.64 ns, 56103 sinks, 56 not reached
-  flat: func slow setup 0.151 ns (0 failing) hold 0.185 ns (0 failing) insertion 2.76 ns skew 0.25 ns (0.49 ns with derates)
-  flat: func slow reg_clk insertion 0.72 ns skew 0.06 ns (0.12 ns with derates)
-  flat: func fast setup 1.818 ns (0 failing) hold 0.050 ns (0 failing) insertion 1.20 ns skew 0.11 ns (0.22 ns with derates)
+  flat: func slow setup 0.088 ns (0 failing) hold 0.156 ns (0 failing) insertion 2.67 ns skew 0.31 ns (0.53 ns with derates)
+  flat: func fast setup 1.955 ns (0 failing) hold 0.033 ns (0 failing) insertion 1.22 ns skew 0.19 ns (0.29 ns with derates)
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure, flat, slow corner
+   * - Figure, flat
      - First layout of 1.1
      - Kept layout
-   * - Core clock skew
+   * - Core clock skew, slow corner
      - 0.48 ns
-     - 0.25 ns
-   * - Skew with derates
+     - 0.31 ns
+   * - Skew with derates, slow corner
      - 0.670 ns
-     - 0.49 ns
-   * - Insertion
+     - 0.53 ns
+   * - Insertion, slow corner
      - not recorded
-     - 2.76 ns
-   * - Setup, hold (fast corner)
+     - 2.67 ns
+   * - Setup (slow), hold (fast)
      - +0.131, +0.056 ns
-     - +0.151, +0.050 ns
-   * - Strip clock gates, tree cells
-     - 1,226, not counted
-     - 883, 1,322
+     - +0.088, +0.033 ns
+   * - Strip clock gates
+     - 1,226
+     - 881
+   * - Strip utilization
+     - 62.8%
+     - 60.5%
 
 The mbist and shift modes read the same tree figures. ``make
 equivalence-top`` proves the kept layout's netlist equal to the RTL (3690 of
-3690 points, 8254 state bits against 8597 before the gates were removed).
-With the strip's sustained activity the layout's own estimate puts the
-strip's clock gates at 4.51 mW and its tree buffers at 16.20 mW; the sign-off
-power of the whole run is in the release record. The skew with derates no
-longer stands in ``signoff/pending``.
+3690 points, 8252 state bits against 8597 with the copies). The skew with
+derates no longer stands in ``signoff/pending``. The margin is 0.07 ns, and
+the layouts above show that a change of placement can move the routed skew
+by 0.2 ns, so a later change to either level has to be judged by flat timing
+again.
 
 Not done: the partition's tree is unchanged, and its BIST clock pins are
 still its earliest sinks.
