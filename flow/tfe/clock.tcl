@@ -44,6 +44,36 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 puts "clock: [llength $trunk_nets] trunk nets from clk to the four partitions on the rule clock_trunk"
+
+# Route the tree's inner nets on the same rule
+# An inner net, between two levels of tree buffers, crosses the strip's busy
+# rows. On release 1.1's top one such net routed at 0.27 pF where the tree
+# builder had estimated 0.09 pF, and the registers below it were the latest
+# of the die. The nets that drive registers and gates keep the default rule.
+set inner 0
+foreach net [$block getNets] {
+  if {[lsearch -exact $trunk_nets $net] >= 0 || ![string match clknet* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  set other 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $name
+    } elseif {[string match clkbuf* $name]} {
+      incr loads
+    } else {
+      incr other
+    }
+  }
+  if {[string match clkbuf* $driver] && $loads > 0 && $other == 0} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr inner
+  }
+}
+puts "clock: $inner inner tree nets on the rule clock_trunk"
 report_flat_tree $report_dir
 
 # Read the constraints again now that the trees stand

@@ -9,7 +9,14 @@ source [file join [file dirname [info script]] .. lib top_clock.tcl]
 
 set report_dir [file dirname $::env(STAGE_OUTPUT)]
 file mkdir $report_dir
-set extract_args [list -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules]
+
+# Extract with the kit's own rules, which sign-off reads
+# Sign-off also takes the slow corner at about 11% over those rules. On
+# release 1.1's top its setup slack was 0.44 ns below the flow's on the
+# strip's long compare paths (-0.352 ns against +0.088 ns), 0.14 ns of it
+# from the rules, so setup is repaired with 0.3 ns in hand.
+set extract_args [list -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules]
+set setup_margin 0.3
 
 # Hold the buffer macros' inputs to 0.1 ns of hold and the registers' to 0.03 ns
 # The extra 0.07 ns stands as a hold uncertainty on the macros' clock pins
@@ -59,13 +66,14 @@ proc tighten_cap_limits {share} {
 }
 tighten_cap_limits 0.12
 
-# Keep a fifth of the slew limit in hand
-# Sign-off's slow corner takes the most resistance and capacitance, and on the
+# Hold every slew to 1 ns, against the 2.507 ns that Liberty allows
+# Sign-off's slow corner takes the most resistance and capacitance. On the
 # first layout with the strip's feed spurs it read 2.91 ns at four pins of a
-# scan enable net where the flow's nominal extraction had them within the
-# 2.507 ns that Liberty allows every pin. The limit is set in this session
+# scan enable net where the flow's extraction had them within Liberty's
+# limit, and on release 1.1's top a compare path through a 1.78 ns slew was
+# 0.4 ns slower than the flow had timed it. The limit is set in this session
 # only and is not written out.
-set_max_transition 2.0 [current_design]
+set_max_transition 1.0 [current_design]
 
 # Count the router's markers and the ends that miss on the extracted wires
 proc count_markers {file} {
@@ -97,9 +105,9 @@ puts [format "eco: %d router markers, worst setup slack %.3f ns, worst hold slac
 # Repair the misses on the routed database, fillers out of the way
 # The repair routes the touched nets again and takes back a round that loses.
 set changed 0
-if {$worst_setup < 0.0 || $worst_hold < 0.0 || [limit_violations] > 0} {
+if {$worst_setup < $setup_margin || $worst_hold < 0.0 || [limit_violations] > 0} {
   remove_fillers
-  repair_routed 0.0 $hold_margin $extract_args [list -cap_margin 12] [list -output_drc $report_dir/drc.rpt]
+  repair_routed $setup_margin $hold_margin $extract_args [list -cap_margin 12] [list -output_drc $report_dir/drc.rpt]
   # Buffers that the repair added carry only their Liberty limits
   tighten_cap_limits 0.12
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

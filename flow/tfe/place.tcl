@@ -91,6 +91,24 @@ for {set chain 32} {$chain < 39} {incr chain} {
 }
 stitch_scan_chains $core_flops $core_in $core_out *.stage1*
 stitch_scan_chains $register_flops {scan_in[39]} {scan_out[39]} *.stage1*
+
+# Buffer each scan input that a chain now reads directly
+# The chains are stitched after the ports were buffered, and scan_in[39]
+# reached its first flip-flop with nothing between, which sign-off's port
+# buffer check failed once no hold buffer happened to land there.
+foreach port [get_ports scan_in*] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name scan_input
+    puts "place: buffered [get_full_name $port]"
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
