@@ -226,7 +226,7 @@ The status of each test is in the README's results table and in ``runs/``.
      - Flat timing judges the skew with derates against the same limit. The
        top's clock gates share their registers out by place, the tree is
        built of buffers alone and evened out on the routed wires, which
-       brings it to 0.53 ns on the hand-off views.
+       brings it to 0.48 ns on the hand-off views.
      - ``make flat-timing`` (records Power recovery for release 1.1 and Top
        clock skew for release 1.1)
    * - P-3

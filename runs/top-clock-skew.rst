@@ -45,14 +45,19 @@ Fix
   with a skew aim of 0.2 ns and at most five rounds judged by skew alone, in
   a session that holds the slow corner only. The ECO's repair then mends
   setup and hold. On the kept layout the rounds took the router's skew from
-  505 ps to 296 ps and moved the partitions' registers about 0.25 ns later.
+  556 ps to 241 ps.
+- The tree's 119 inner nets, between two levels of tree buffers, are routed
+  on the trunks' rule of twice the width and spacing. One of them, which
+  crosses the strip's busy rows, had routed at 0.27 pF where the builder had
+  estimated 0.09 pF, and the registers below it were the latest of the die
+  on two placements in a row.
 - The flow's tree report counts the buffer macros' BIST clock pins, as flat
   timing does.
 
 Attempts
 --------
 
-Each line is one top layout, the last two with the partition at its frozen
+Each line is one top layout, the last five with the partition at its frozen
 outline and the others with the taller partition of the first layout, judged
 by the eco stage's tree report and worst slow-corner setup slack. The tree figures up
 to the row of regrouped gates with buffers alone leave the BIST clock pins
@@ -125,10 +130,22 @@ out, as the report then did.
      - +0.114
      - every evening round taken back
    * - Evened in a stage of its own at the slow corner, rounds judged by
-       skew (kept)
+       skew
      - 0.53
      - +0.088
      - flat 0.53 ns, equivalence passes
+   * - Scan inputs buffered at placement, ECO on the kit's extraction rules
+     - 0.59
+     - +0.224
+     - flat 0.60 ns
+   * - The same, slews held to 1 ns in the ECO
+     - 0.60
+     - +0.247
+     - flat 0.607 ns, fails
+   * - Inner tree nets on the trunk rule (kept)
+     - 0.48
+     - +0.267
+     - flat 0.48 ns, equivalence passes
 
 The partition's first working sign-off of release 1.1 then failed its
 outline goal (record Working sign-off of release 1.1), so its core went back
@@ -158,8 +175,8 @@ Result
 
 ::
 
-  flat: func slow setup 0.088 ns (0 failing) hold 0.156 ns (0 failing) insertion 2.67 ns skew 0.31 ns (0.53 ns with derates)
-  flat: func fast setup 1.955 ns (0 failing) hold 0.033 ns (0 failing) insertion 1.22 ns skew 0.19 ns (0.29 ns with derates)
+  flat: func slow setup 0.267 ns (0 failing) hold 0.208 ns (0 failing) insertion 2.57 ns skew 0.26 ns (0.48 ns with derates)
+  flat: func fast setup 1.987 ns (0 failing) hold 0.037 ns (0 failing) insertion 1.15 ns skew 0.16 ns (0.26 ns with derates)
 
 .. list-table::
    :header-rows: 1
@@ -170,30 +187,31 @@ Result
      - Kept layout
    * - Core clock skew, slow corner
      - 0.48 ns
-     - 0.31 ns
+     - 0.26 ns
    * - Skew with derates, slow corner
      - 0.670 ns
-     - 0.53 ns
+     - 0.48 ns
    * - Insertion, slow corner
      - not recorded
-     - 2.67 ns
+     - 2.57 ns
    * - Setup (slow), hold (fast)
      - +0.131, +0.056 ns
-     - +0.088, +0.033 ns
+     - +0.267, +0.037 ns
    * - Strip clock gates
      - 1,226
      - 881
    * - Strip utilization
      - 62.8%
-     - 60.5%
+     - 60.7%
 
 The mbist and shift modes read the same tree figures. ``make
 equivalence-top`` proves the kept layout's netlist equal to the RTL (3690 of
 3690 points, 8252 state bits against 8597 with the copies). The skew with
-derates no longer stands in ``signoff/pending``. The margin is 0.07 ns, and
-the layouts above show that a change of placement can move the routed skew
-by 0.2 ns, so a later change to either level has to be judged by flat timing
-again.
+derates no longer stands in ``signoff/pending``. The layouts above show
+that a change of placement can move the routed skew by 0.2 ns, so a later
+change to either level has to be judged by flat timing again. Partial
+sign-off runs of the kept layout's timing still miss setup and hold at the
+top, which the record Working sign-off of release 1.1 describes.
 
 Not done: the partition's tree is unchanged, and its BIST clock pins are
 still its earliest sinks.

@@ -18,11 +18,13 @@ file mkdir $report_dir
 set extract_args [list -for_timing -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules]
 set setup_margin 0.3
 
-# Hold the buffer macros' inputs to 0.1 ns of hold and the registers' to 0.03 ns
-# The extra 0.07 ns stands as a hold uncertainty on the macros' clock pins
-# while the ECO judges and repairs.
+# Hold the buffer macros' inputs to 0.2 ns of hold and the registers' to 0.03 ns
+# The extra 0.17 ns stands as a hold uncertainty on the macros' clock pins
+# while the ECO judges and repairs. With 0.1 ns in hand on the flow's
+# extraction, sign-off's fast corner read -0.021 ns at three BIST data inputs
+# of the fill buffer's macros on release 1.1's top.
 set macro_clock_pins [buffer_macro_clock_pins]
-set_clock_uncertainty -hold 0.12 [get_pins $macro_clock_pins]
+set_clock_uncertainty -hold 0.22 [get_pins $macro_clock_pins]
 set hold_margin 0.03
 
 # Keep a share of each cell output's capacitance limit in hand
