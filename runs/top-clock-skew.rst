@@ -142,9 +142,10 @@ out, as the report then did.
      - 0.60
      - +0.247
      - flat 0.607 ns, fails
-   * - Inner tree nets on the trunk rule (kept)
+   * - Inner tree nets on the trunk rule (kept, with the ECO's hold margin
+       at the fill buffer's macros raised from 0.1 to 0.2 ns)
      - 0.48
-     - +0.267
+     - +0.256
      - flat 0.48 ns, equivalence passes
 
 The partition's first working sign-off of release 1.1 then failed its
@@ -175,7 +176,7 @@ Result
 
 ::
 
-  flat: func slow setup 0.267 ns (0 failing) hold 0.208 ns (0 failing) insertion 2.57 ns skew 0.26 ns (0.48 ns with derates)
+  flat: func slow setup 0.256 ns (0 failing) hold 0.208 ns (0 failing) insertion 2.57 ns skew 0.26 ns (0.48 ns with derates)
   flat: func fast setup 1.987 ns (0 failing) hold 0.037 ns (0 failing) insertion 1.15 ns skew 0.16 ns (0.26 ns with derates)
 
 .. list-table::
@@ -196,7 +197,7 @@ Result
      - 2.57 ns
    * - Setup (slow), hold (fast)
      - +0.131, +0.056 ns
-     - +0.267, +0.037 ns
+     - +0.256, +0.037 ns
    * - Strip clock gates
      - 1,226
      - 881
