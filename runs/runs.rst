@@ -301,6 +301,34 @@ each run's record.
      - 0
      - strip 61.8%
      - Top clock skew for release 1.1
+   * - partition
+     - working sign-off, core grown past the outline
+     - +0.170
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - die 2,888,600 um2, over
+     - Working sign-off of release 1.1
+   * - partition
+     - working sign-off at the frozen outline
+     - +0.270
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 62.0%
+     - Working sign-off of release 1.1
+   * - top
+     - final, inner tree nets on the trunk rule; flat timing of the hand-off
+       views, partial sign-off of timing
+     - +0.256 (flat), -0.273 (sign-off)
+     - -0.273 (sign-off)
+     - +0.037 (flat), +0.019 (sign-off)
+     - 0
+     - 0
+     - strip 60.7%
+     - Top clock skew for release 1.1, Working sign-off of release 1.1
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first

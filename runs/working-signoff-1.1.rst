@@ -1,0 +1,175 @@
+Working sign-off of release 1.1
+===============================
+
+The working sign-off (``make signoff RELEASE=0``) runs the partition's whole
+sign-off with the kit's extra DRC rules and writes its figures to
+``runs/signoff.csv``, then the top's, then the project's checks. On release
+1.1 the partition's runs were made by the command that the target runs,
+``signoff run signoff/tfe_pipe.toml -j 6 --record``, one at a time, while
+the top's layout was still being mended. The top had no whole run. Its
+timing, electrical and logic checks ran alone (``--only``), each with a
+folder of its own, to find what a whole run would fail. Every run here was
+made on this machine (15 cores, 48 GiB).
+
+First run of the partition
+--------------------------
+
+Layout C1 of the record Power recovery for release 1.1, 6,498 s:
+
+::
+
+  PASS  slack        63 of 63 items passed, 6135 s
+  PASS  power        3 of 3 items passed, 6176 s
+  PASS  mutants      2 of 2 items passed, 6482 s
+  FAIL  goals        0 of 1 items passed, 0 s
+          fail die_area_um2: 2.8886e+06 (at most 2.85e+06)
+  figures: ... synth_cells=48175 die_area_um2=2.8886e+06 ... power_mw=51.516 period_ns=6.667 setup_slack_ns=0.16969 hold_slack_ns=0.045102 ...
+  SIGNOFF FAIL tfe_pipe (not signed off): 28 passed; failed: goals
+
+Every check passed but the outline goal. The floorplan sizes the core for
+the netlist's cell area and 12% of repair, and release 1.1's cache logic
+(48,175 cells against 47,172) asked for 270 rows where release 1.0 had 266.
+The die grew to 2,888,600 um2 against the frozen 2,850,000 um2, and the
+top's die with it to 14,136,800 um2 against 14,100,000 um2. No check of the
+flow compared the die with its outline before sign-off.
+
+The floorplan now keeps the rows that fit the frozen outline and prints
+when it holds the core to them:
+
+::
+
+  floorplan: core height 1020.60 um held to 1005.48 um by the outline of 2850000 um2
+  floorplan: cells 1162276 um2 with scan, macros 471699 um2, core 2803.68 x 1005.48 um at 58.0%, 62.9% expected once placed and repaired
+
+The partition's die is 2,846,075 um2 again, at 62.0% utilization, and the
+top's 14,010,364 um2.
+
+Second run of the partition
+---------------------------
+
+The partition at its frozen outline, 6,469 s:
+
+::
+
+  FAIL  electrical   25 of 28 items passed, 5303 s
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _036288_/Y 312.4 fF (at most 300)
+  PASS  power        3 of 3 items passed, 5004 s
+  PASS  slack        63 of 63 items passed, 5306 s
+  PASS  drc          3 of 3 items passed, 5786 s
+  figures: ... synth_cells=48175 die_area_um2=2.8461e+06 ... power_mw=50.945 period_ns=6.667 setup_slack_ns=0.26969 hold_slack_ns=0.045424 ...
+  SIGNOFF FAIL tfe_pipe (not signed off): 28 passed; failed: electrical
+
+Every other check passed, the outline goal among them, and the run wrote
+its figures to ``runs/signoff.csv``. One one-drive inverter drives 312.4 fF
+against its limit of 300 fF on sign-off's slow parasitics. The partition's
+ECO judges the limits on the flow's own extraction, without the 12% share
+that the top's ECO keeps in hand for the same reason, so the miss stands in
+``signoff/pending`` as ``tfe_pipe:electrical:capacitance/*/slow_1p08V_125C``
+until the partition's ECO gets that share.
+
+The partition draws 50.94 mW in the sign-off workload, against 67.83 mW in
+release 1.0 and the target of 57.7 mW. ``scripts/power_breakdown.py`` on the
+run (release 1.0's figures from the record Power breakdown of release 1.0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Release 1.0 (mW)
+     - This run (mW)
+   * - Macros
+     - 21.10
+     - 6.52
+   * - Clock tree buffers
+     - 12.64
+     - 11.99
+   * - Clock gates
+     - 4.85
+     - 4.93
+   * - Flip-flops
+     - 22.89
+     - 21.09
+   * - Other logic and leakage
+     - 6.36
+     - 6.42
+   * - All
+     - 67.83
+     - 50.94
+
+The data stage draws 10.87 mW of it, the front end 4.37 mW and the texel
+output 3.04 mW; the partition's own tree, repair and hold cells draw
+23.32 mW.
+
+Partial runs of the top
+-----------------------
+
+Each row is one top layout of the record Top clock skew for release 1.1,
+checked by ``signoff run signoff/tfe.toml --only ...`` with its own
+``--out``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Layout
+     - Setup, slow corner (ns)
+     - Hold, fast corner (ns)
+     - Other checks
+   * - Regrouped gates, tree evened at the slow corner
+     - -0.352 (flow +0.088)
+     - passed
+     - ``port_buffers`` failed on ``scan_in[39]``; ``equiv``,
+       ``structure``, ``placement``, ``routing``, ``parasitics``,
+       ``corners``, ``clocks``, ``sdc``, ``constrained``, ``exceptions`` and
+       the die area goal passed
+   * - Scan inputs buffered, ECO on the kit's rules with 0.3 ns in hand
+     - -0.161
+     - passed
+     - ``electrical`` and ``clocks`` passed
+   * - The same, slews held to 1 ns in the ECO
+     - -0.097
+     - passed
+     - ``electrical`` passed
+   * - Inner tree nets on the trunk rule
+     - -0.298 (flow +0.456)
+     - -0.021 in mbist and shift
+     - ``electrical`` passed
+   * - The same, the macros' inputs held to 0.2 ns and the ECO's repair
+       under a late derate of 1.12
+     - -0.634
+     - passed
+     - ``electrical`` passed
+   * - Inner tree nets on the trunk rule, the macros' inputs held to 0.2 ns
+       in the ECO (kept)
+     - -0.273, one end
+     - passed (+0.019)
+     - ``electrical`` passed
+
+The setup misses are on the strip's compare paths from the fill buffer's
+``fill_in_id`` registers to the miss table's ``result_slot`` registers, which
+cross the strip through five nets of about 0.3 pF each. Sign-off's slow
+corner takes the kit's extraction rules at about 11% more resistance and
+capacitance, and on each such net the next cell's delay grows by 0.1 to
+0.17 ns over the flow's, for 0.6 to 0.75 ns on the path. The flow's own
+extraction cannot scale the rules, and a setup margin of 0.3 ns in the ECO
+did not reach these ends, whose nominal slack is above it. Repairing under
+a late derate of 1.12 in place of 1.05, to stand for the corner, made the
+end worse (-0.634 ns), so it was not kept. The hold misses were at three
+BIST data inputs of the fill buffer's macro 0, where the ECO kept 0.1 ns in
+hand on its own extraction and sign-off's fast corner, at the lower
+resistance and capacitance, read -0.021 ns. With 0.2 ns in hand they pass.
+
+The one setup end stands in ``signoff/pending`` as
+``tfe:slack:setup/*/slow_1p08V_125C``. Buffering the long nets of the
+compare at placement, where the tree is built, is the next step; it moves
+the placement, and the routed skew with it, so it has to be judged by flat
+timing again.
+
+Not run
+-------
+
+The top's whole sign-off, the project's checks after it, the top's power
+breakdown from a whole run, and the release run from a fresh clone. The top's
+figures in ``runs/signoff.csv`` are still release 1.0's, and no release 1.1
+figure of the top is signed off.

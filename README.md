@@ -90,15 +90,17 @@ longer load in every cycle. On its routed layout the partition draws
 51.52 mW in sign-off's power check alone, against 67.83 mW in release 1.0
 (record Power recovery for release 1.1). The strip's own cells and macros
 draw 42.66 mW against 49.94 mW, so the top would draw about 248.7 mW. No
-whole sign-off run of both levels has been made on these layouts yet. The
-partition's first working sign-off failed only its outline goal, since its
-core had grown by four rows, and the partition now keeps the frozen outline
-at 62.0% utilization (record Working sign-off of release 1.1). The top's
-flat clock skew with derates, 0.670 ns on the first layout of 1.1, is
-0.53 ns on the hand-off views now that the top's clock gates share their
-registers out by place and the tree is built of buffers and evened out on
-the routed wires (record Top clock skew for release 1.1), and
-`signoff/pending` is empty.
+whole sign-off run of the top has been made yet. The partition's working
+sign-off at its frozen outline (62.0% utilization) draws 50.94 mW in the
+sign-off workload and passed every check but one: a one-drive inverter
+drives 312.4 fF against 300 fF (record Working sign-off of release 1.1).
+The top's flat clock skew with derates, 0.670 ns on the first layout of
+1.1, is 0.48 ns on the hand-off views now that the top's clock gates share
+their registers out by place, the inner tree nets run on the trunks' rule
+and the tree is built of buffers and evened out on the routed wires (record
+Top clock skew for release 1.1). A partial sign-off of the top's timing
+still misses setup by 0.273 ns on one end of the strip's compare.
+`signoff/pending` lists both misses.
 `make power-breakdown` gives each level's power by group and by unit from a
 whole sign-off run (record Power breakdown of release 1.0).
 
