@@ -166,10 +166,28 @@ compare at placement, where the tree is built, is the next step; it moves
 the placement, and the routed skew with it, so it has to be judged by flat
 timing again.
 
+Power of the top
+----------------
+
+``signoff run signoff/tfe.toml --only power -j 4`` with its own ``--out``,
+on the kept top layout, counts each partition at the 50.945 mW of the
+partition's second run:
+
+::
+
+  PASS  power        4 of 4 items passed, 1500 s
+  figures: power_mw=244.83
+
+That is 244.83 mW against release 1.0's 321.3 mW and the target of 273 mW.
+The strip's own cells and macros draw 41.05 mW: macros 10.66, tree buffers
+7.30, clock gates 1.93, flip-flops 14.43, other logic 6.68 and leakage
+0.05 mW (release 1.0: 10.66, 10.87, 2.23, 19.55, 6.60 and 0.05 mW, record
+Power breakdown of release 1.0). This is a partial run, so the figure is not
+signed off.
+
 Not run
 -------
 
-The top's whole sign-off, the project's checks after it, the top's power
-breakdown from a whole run, and the release run from a fresh clone. The top's
+The top's whole sign-off, the project's checks after it, and the release run from a fresh clone. The top's
 figures in ``runs/signoff.csv`` are still release 1.0's, and no release 1.1
 figure of the top is signed off.
