@@ -217,6 +217,26 @@ foreach inst $buffer_macros {
 }
 cut_rows -halo_width_x $keepout_x -halo_width_y $keepout_y
 
+# Drop the rows between the buffer's two columns
+# The gap is a routing channel, and the straps over it are all of one net
+# (VSS). With rows in it, the grid builder fed their VDD rails from a VDD
+# stripe of its own on TopMetal2, 2.37 um wide and 297 um long, which stood
+# 4.3 um from the 19 um VSS straps on either side: TopMetal2 needs 5.0 um
+# beside a wide line over 50 um of parallel run, and release 1.1's top
+# sign-off marked it twice. Without rows the gap needs no rails.
+set gap_low [expr {$block_left + $buffer_width}]
+set gap_high [expr {$gap_low + $column_gap}]
+set gap_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[ord::dbu_to_microns [$box xMin]] >= $gap_low - 0.01 \
+      && [ord::dbu_to_microns [$box xMax]] <= $gap_high + 0.01} {
+    odb::dbRow_destroy $row
+    incr gap_rows
+  }
+}
+puts "floorplan: $gap_rows rows dropped between the buffer's columns"
+
 # Drop the rows of the channels between rows and of the edge margins
 # These carry only the straight wires between facing pins and the TopMetal1
 # ties, so they hold no cells and need no rails.
