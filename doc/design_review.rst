@@ -278,8 +278,10 @@ The status of each test is in the README's results table and in ``runs/``.
        through five nets of 1.6 to 2.6 mm for pins 320 um apart, which the
        flow timed at +0.45 ns and sign-off's slow corner at -0.273 ns.
      - The columns stand 16 gcells apart, and each column edge lies between
-       two supply straps. 119 nets cross, 38 of them round the ends, 120 mm
-       of wire, and sign-off's slow corner reads +0.152 ns.
+       two supply straps. With cells in the gap, 119 nets crossed, 38 of
+       them round the ends, 120 mm of wire, and sign-off's slow corner read
+       +0.152 ns. The gap now holds no rows (P-9): 347 nets cross without
+       cells between, 61 of them round the ends, 259 mm of wire.
      - ``make buffer-crossings`` and sign-off's ``slack`` (record Working
        sign-off of release 1.1)
    * - P-8
@@ -291,3 +293,15 @@ The status of each test is in the README's results table and in ``runs/``.
        top's does, and repairs when a limit is over.
      - The ``eco:`` lines of the partition's ECO and sign-off's
        ``electrical`` (record Working sign-off of release 1.1)
+   * - P-9
+     - high
+     - The rows in the fill buffer's column gap lay under VSS straps only,
+       and the grid builder fed their VDD rails from a TopMetal2 stripe of
+       its own, 2.37 um wide and 297 um long, 4.3 um from the 19 um VSS
+       straps beside it. TopMetal2 needs 5.0 um beside a wide line over
+       50 um of parallel run, and the top's sign-off marked it twice
+       (rule TM2.bR). No line of the floorplan asks for that stripe.
+     - The floorplan drops the 77 rows between the columns, so the gap is a
+       routing channel with no rails and the stripe is not drawn.
+     - The ``floorplan:`` line of the top's floorplan stage and sign-off's
+       ``drc`` (record Working sign-off of release 1.1)

@@ -312,8 +312,12 @@ wire between the logic north and south of the block crosses it in that gap
 or round its ends. In release 1.0 the gap was three gcells, and on release
 1.1's first top 206 of the 307 crossing nets went round the ends (466 mm of
 wire), which made the strip's compare path miss setup at sign-off's slow
-corner. With 16 gcells, 119 nets cross and 38 of them go round the ends
-(120 mm). The block starts east of every supply strap in the west quarter of
+corner. With 16 gcells and cells in the gap, 119 nets crossed and 38 of
+them went round the ends (120 mm). The gap holds no rows: with rows, the grid
+builder fed their VDD rails from a TopMetal2 stripe of its own between the
+gap's VSS straps, too close to them for the layer's wide-line spacing. Its
+wires now cross without cells between, so more nets count as crossing: 347
+cross and 61 of them go round the ends (259 mm). The block starts east of every supply strap in the west quarter of
 the die, so that the strip's rows west of it run under straps of each net,
 and each column edge stands between two straps: a strap across a macro's
 edge met the rows' rail stacks with the macro's own supply cuts. The

@@ -242,7 +242,7 @@ release 1.1, as signed off in the record Working sign-off of release 1.1):
 
 The strip between `u_pipe1` and `u_pipe2`, with its standard cells in grey
 and the fill buffer's four two-port macros in the middle, their columns
-16 gcells apart with logic between them; the supply grid and the filler
+16 gcells apart with no rows between them; the supply grid and the filler
 cells are left out of this picture (working layout of release 1.1). Release
 1.0's pictures are in its commit `9415e63`.
 
