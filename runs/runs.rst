@@ -348,6 +348,16 @@ each run's record.
      - 2 (sign-off, TopMetal2 spacing)
      - strip 60.4%
      - Working sign-off of release 1.1
+   * - top
+     - final, no rows in the fill buffer's gap; second whole working
+       sign-off (SIGNOFF PASS)
+     - +0.187 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - 0
+     - 0
+     - strip 60.9%
+     - Working sign-off of release 1.1
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first

@@ -346,10 +346,51 @@ fill buffer 10.78 mW, the delivery unit 5.81 mW and the miss table 2.86 mW.
 A partial run of the power check on the layout before the wider gap read the
 same 244.83 mW, with the strip's tree buffers at 7.30 mW.
 
+Second whole run of the top
+---------------------------
+
+The floorplan now drops the 77 rows between the fill buffer's columns, so
+that no rail in the gap needs VDD and the grid builder draws no stripe there
+(design review P-9). On the rebuilt floorplan, the supply shapes over the gap
+on TopMetal1 and TopMetal2 are the four 19 um VSS straps and the VDD feed
+spur on TopMetal1; the VDD stripe is gone. ``make final-top THREADS=8``
+rebuilt the top from its floorplan in 4 min 21 s: the ECO ended with 0
+router markers, setup +0.294 ns and hold +0.034 ns past its margin, and
+``make buffer-crossings`` reads 347 nets across the block, 61 of them round
+its ends, 259 mm of wire. ``make utilization`` reads the strip at 60.9%
+(60.4% with the rows). With no cells in the gap, nets that had a cell in
+it now count as crossing, so these figures are not comparable with the 119,
+38 and 120 mm above.
+
+``signoff run signoff/tfe.toml -j 7 --record`` on that layout (commit
+``39e6492``), with an empty ``signoff/pending`` and the partition's fourth
+run's report in place, ended SIGNOFF PASS; its last check ended 5,227 s after its
+start and the command took 1 h 27 min on this machine, at most 6.7 GB in its
+own process:
+
+::
+
+  PASS  slack        72 of 72 items passed, 3336 s
+  PASS  lvs          11 of 11 items passed, 3603 s
+  PASS  power        4 of 4 items passed, 4931 s
+          note: each tfe_pipe counts with the 50.95 mW of its own run
+  PASS  ir           2 of 2 items passed, 5045 s
+  PASS  drc          3 of 3 items passed, 5169 s
+  PASS  mutants      2 of 2 items passed, 5227 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  faults       1 of 1 items passed, 19 s
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  figures: ... cell_area_um2=8.143e+05 wire_length_um=3.2477e+06 power_mw=245.13 period_ns=6.667 setup_slack_ns=0.187 hold_slack_ns=0.066016 ...
+  SIGNOFF PASS tfe: 31 passed; not applicable: frozen, rebuilt, record
+
+The run wrote the top's figures to ``runs/signoff.csv``: 245.13 mW against
+244.83 mW in the first whole run, setup +0.187 ns and hold +0.066 ns. The
+project's checks were not run one by one on this run; the release run of
+release 1.1 runs all of them on the same commit's layout.
+
 Not run
 -------
 
-The release run from a fresh clone (``make signoff`` under the release bars
-and ``make handoff``) was not run: the list of open items is not empty, and
-the release bars fail on any open item. No release 1.1 figure of the top is
-signed off.
+The project's checks on the top's second whole run were not run in this
+record; the release run of release 1.1 runs them.

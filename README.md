@@ -92,13 +92,12 @@ counters no longer load in every cycle (record Power recovery for release
 * The partition `tfe_pipe` is SIGNOFF PASS with 29 checks passed, at
   50.95 mW against 67.83 mW in release 1.0, setup +0.270 ns, hold
   +0.045 ns, 62.0% utilization at its frozen outline.
-* The top `tfe` passed 30 checks and failed `drc` on one rule: the grid
-  builder puts a 2.37 um VDD stripe on TopMetal2 in the fill buffer's
-  column gap 4.3 um from the VSS straps, where 5.0 um is needed.
-  `signoff/pending` lists it, so the release run was not made. The top
-  draws 244.83 mW against 321.3 mW, with setup +0.152 ns and hold
-  +0.042 ns.
-* Flat timing on sign-off's netlists and parasitics passes in every mode:
+* The top `tfe` is SIGNOFF PASS with 31 checks passed, at 245.13 mW
+  against 321.3 mW in release 1.0, setup +0.187 ns, hold +0.066 ns, 60.9%
+  of its strip. Its first whole run had failed `drc` on a TopMetal2 stripe
+  that the grid builder drew in the fill buffer's column gap; the gap now
+  holds no rows, and `signoff/pending` is empty (design review P-9).
+* On the top's first whole run, flat timing on sign-off's netlists and parasitics passed in every mode:
   skew with derates 0.54 ns at the slow corner against 0.60 ns in release
   1.0, `reg_clk` insertion 0.69 ns and skew 0.04 ns. The top's clock gates
   share their registers out by place and the tree is built of buffers and
@@ -106,7 +105,7 @@ counters no longer load in every cycle (record Power recovery for release
 * The fill buffer's macro columns stand 16 gcells apart, which lets the
   strip's wires cross the block in its middle rather than round its ends
   (design review P-7).
-* Every project check passed on the two runs: netlist checks, equivalence,
+* Every project check passed on the partition's run and the top's first whole run: netlist checks, equivalence,
   utilization, drop and current density, power breakdown, flat timing and
   the worst paths.
 
