@@ -169,16 +169,22 @@ module tfe_mbist_engine #(
   // Drive the macros' BIST ports from registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_clk_enable <= 1'b0;
-      bist_mode <= 1'b0;
       bist_enable <= 1'b0;
       bist_write <= 1'b0;
     end else begin
-      bist_clk_enable <= (state != IDLE);
-      bist_mode <= (state == MODE_ON) || (state == MARCH) || (state == MODE_OFF && guard == 2'd0);
       bist_enable <= (state == MARCH);
       bist_write <= (state == MARCH) && op_write;
     end
+  end
+
+  // Clear BIST_EN and the BIST clock enable at an edge, never by reset
+  // A reset that abandons a run stops the accesses at once, and these two
+  // follow at the next edge, which is idle, because the macros allow no
+  // access in the cycle before or after a change of BIST_EN. A clock that
+  // runs during reset clears them.
+  always_ff @(posedge clk) begin
+    bist_clk_enable <= (state != IDLE);
+    bist_mode <= (state == MODE_ON) || (state == MARCH) || (state == MODE_OFF && guard == 2'd0);
   end
 
   // Hold the address, data and expected values while no run is on
