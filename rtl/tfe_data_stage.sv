@@ -82,6 +82,7 @@ module tfe_data_stage
   logic [1:0] head_odd_banks;
   probe_t     head_probe;
   logic       issue;
+  logic       bypass;
   logic       speculation_taken;
 
   tfe_probe_queue u_probe_queue (
@@ -93,7 +94,7 @@ module tfe_data_stage
     .push_odd_hit    (push_odd_hit),
     .push_even_banks (push_even_banks),
     .push_odd_banks  (push_odd_banks),
-    .push_keep       (!speculation_taken),
+    .push_keep       (!speculation_taken && !bypass),
     .queue_ready     (queue_ready),
     .pop             (issue),
     .head_valid      (head_valid),
@@ -223,11 +224,16 @@ module tfe_data_stage
       issue_odd_second <= 1'b0;
       issue_fills <= 2'd0;
     end else begin
-      issue_valid <= issue;
+      issue_valid <= issue || bypass;
       // Read only the banks whose blocks the beat's texels use, and write both with a fill
-      issue_even_banks <= (issue && head_even_valid) ? (head_even_miss ? 2'b11 : head_even_banks) : 2'b00;
+      if (bypass) begin
+        issue_even_banks <= push_beat.even_valid ? push_even_banks : 2'b00;
+        issue_odd_banks <= push_beat.odd_valid ? push_odd_banks : 2'b00;
+      end else begin
+        issue_even_banks <= (issue && head_even_valid) ? (head_even_miss ? 2'b11 : head_even_banks) : 2'b00;
+        issue_odd_banks <= (issue && head_odd_valid) ? (head_odd_miss ? 2'b11 : head_odd_banks) : 2'b00;
+      end
       issue_even_write <= issue && head_even_miss;
-      issue_odd_banks <= (issue && head_odd_valid) ? (head_odd_miss ? 2'b11 : head_odd_banks) : 2'b00;
       issue_odd_write <= issue && head_odd_miss;
       issue_odd_second <= issue && head_even_miss && head_odd_miss;
       issue_fills <= issue ? head_fills : 2'd0;
@@ -235,7 +241,15 @@ module tfe_data_stage
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (bypass) begin
+      issue_first <= push_beat.first;
+      issue_last <= push_beat.last;
+      issue_number <= push_beat.number;
+      issue_even_index <= push_beat.even_index;
+      issue_odd_index <= push_beat.odd_index;
+      issue_probe <= push_beat.probe;
+      issue_arrivals <= arrivals(push_beat.probe.texel, push_beat.number);
+    end else if (issue) begin
       issue_first <= head_first;
       issue_last <= head_last;
       issue_number <= head_number;
@@ -462,6 +476,18 @@ module tfe_data_stage
                           && !head_valid && !issue_valid
                           && (!push_beat.first || (credit_ready && speculation_lanes_ready));
 
+  // Issue a hit from the push when the queue is empty and speculation fails
+  // With fewer than eight lanes a first beat can fail speculation because the
+  // lanes still hold the previous probe. Through the queue it would reach the
+  // gather a cycle after the lanes run out, and issued in its push cycle it
+  // reaches the gather in that cycle. The probe's later beats follow it.
+  if (LANES >= 8) begin : g_no_bypass
+    assign bypass = 1'b0;
+  end else begin : g_bypass
+    assign bypass = push_valid && push_all_hit && !head_valid && !speculation_taken
+                 && (!push_beat.first || (credit_ready && lanes_ready));
+  end
+
   // Line stage: bank outputs registered at the macros and nothing else before them
   logic [63:0] even_bank0_out;
   logic [63:0] even_bank1_out;
@@ -521,7 +547,7 @@ module tfe_data_stage
   // Credits
   logic probe_started;
 
-  assign probe_started = (issue && head_first) || (speculation_taken && push_beat.first);
+  assign probe_started = (issue && head_first) || ((speculation_taken || bypass) && push_beat.first);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
