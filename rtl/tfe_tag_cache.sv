@@ -62,20 +62,6 @@ module tfe_tag_cache
   logic                        read_issued;
   logic [31:0]                 tag_read;
 
-  // Hold the clear's writes until the first edge after reset
-  // clearing resets high so that no lookup comes before the clear, but a
-  // write while rst_n is low could meet the edge at which an abandoned MBIST
-  // run drops BIST_EN.
-  logic clear_allowed;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_allowed <= 1'b0;
-    end else begin
-      clear_allowed <= 1'b1;
-    end
-  end
-
   // Decide the macro operation of this edge
   logic beat_reuse;
   logic read_now;
@@ -85,7 +71,11 @@ module tfe_tag_cache
   // layouts can place one line at two indices
   assign beat_reuse = last_valid && (beat_line == last_line) && (beat_index == last_index);
   assign read_now = advance && beat_lookup && !beat_reuse && !bist_busy;
-  assign drain_now = (clearing || buffer_count != 2'd0) && clear_allowed && !read_now && !bist_busy;
+  // clearing resets high so that no lookup comes before the clear. Its
+  // writes are gated with rst_n, so that the tag macro stays idle while an
+  // abandoned MBIST run drops BIST_EN and the first entry is still written at
+  // the first edge after the release.
+  assign drain_now = (clearing || buffer_count != 2'd0) && rst_n && !read_now && !bist_busy;
 
   assign macro_enable = read_now || drain_now;
   assign macro_write = drain_now;
