@@ -376,26 +376,8 @@ synchronizer of its own. The constraints time each release like an input of
 its own clock, so a release from a register on that clock meets them as
 they stand.
 
-.. list-table:: Each reset alone (interface guide, section Resets)
-   :header-rows: 1
-   :widths: 16 42 42
-
-   * - Reset
-     - While asserted
-     - After release
-   * - ``rst_n``
-     - Every ``reqP_ready``, ``texP_valid``, ``l2_miss_valid`` and
-       ``l2_fill_ready`` is low. Probes in flight are lost and an MBIST run is
-       abandoned. The register port keeps answering, with ``STATUS`` bit 1
-       set.
-     - The core leaves reset three ``clk`` edges later and clears every tag
-       in 256 cycles, with every ``reqP_ready`` low. A request offered from
-       the first cycle is accepted when ``reqP_ready`` rises.
-   * - ``reg_rst_n``
-     - The register block does not raise ``reg_ack``. A pending MBIST
-       request is cleared unless the core has taken it. Texture traffic goes
-       on.
-     - An access in the first ``reg_clk`` cycle is acknowledged.
+The interface guide (section Resets) gives what each reset does alone, while
+asserted and after its release.
 
 L2 must follow the reset rule of the L2 port below. In test mode
 (``test_mode`` high) the synchronizers are bypassed, so both resets act
@@ -505,19 +487,19 @@ one for each pipe's six macros and one for the fill buffer's four.
    engines start once the pipes, the miss and fill queues and the fill
    buffer are empty. Keep L2 and every ``texP_ready`` running until then,
    because a texel port that is held back delays the start.
-#. Read ``MBIST_CTRL`` until bit 2 (done) is set. Bit 1 reads 1 while the
-   engines run.
+#. Read ``MBIST_CTRL`` until it reads 4 (done). It reads 1 while the request
+   is pending and 2 while the engines run.
 #. Read ``MBIST_FAIL`` (``0x0014``). Bit ``6P + n`` is macro ``n`` of pipe
    ``P`` (0 even tag, 1 odd tag, 2 and 3 even banks, 4 and 5 odd banks), and
    bits 24 to 27 are the fill buffer's macros. A value of 0 passes.
 
-A run takes 5,120 cycles of March operations plus a few cycles around each
-change of the macros' BIST enable. The flat netlist bench, which reads
-``MBIST_CTRL`` every 50 ``reg_clk`` cycles, saw done 5,281 core cycles after
-its write (First netlist checks). After the run every tag is invalid, the
-fill buffer is empty and the pipes accept requests again. ``done`` and the
-fail bits stay until the next request, and a request while a run is pending
-or running is ignored. On the hand-off's flat netlist of the release run the
+From the end of the drain to the pipes accepting requests again, a run takes
+at most 5,160 cycles (interface guide, section MBIST). The flat netlist
+bench, which reads ``MBIST_CTRL`` every 50 ``reg_clk`` cycles, saw done 5,281
+core cycles after its write (First netlist checks). After the run every tag
+is invalid, the fill buffer is empty and the pipes accept requests again.
+``done`` and the fail bits stay until the next request or ``rst_n``, and a
+request while a run is pending or running is ignored. On the hand-off's flat netlist of the release run the
 run read ``MBIST_FAIL`` 0, every one of the 28 macros took 2,560 BIST writes
 and 2,560 BIST reads, and a stuck bit planted in pipe 2's even bank 1 read
 ``0x00008000`` (the hand-off's MBIST report).

@@ -452,7 +452,8 @@ stall or older request ahead of it, shows that probe at the texel port ``13 +
 n`` edges after the edge that accepted the request: the filter samples
 ``tex_valid`` high at edge ``a + 13 + n`` when the request was accepted at edge
 ``a``. A one-cycle probe takes 14 and a four-cycle probe 17. Further probes of
-a request follow one a cycle when each takes one cycle.
+a request follow one a cycle when each takes one cycle. The latency of a probe
+that misses is not specified.
 
 Tag stage
 ---------
@@ -567,8 +568,10 @@ The register port uses a four-phase handshake on ``reg_clk``. The host raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable. The block
 raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds both until
 the host drops ``reg_req``. The block then drops ``reg_ack``, and the host may
-raise ``reg_req`` again in the cycle after it sees ``reg_ack`` low. Reads of an
-unused address return 0 and writes to one are ignored.
+raise ``reg_req`` again in the cycle after it sees ``reg_ack`` low. Only the
+addresses in the table are registers. Every other address, one inside a
+register's word included, is unused: reads of it return 0 and writes to it are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -590,12 +593,14 @@ unused address return 0 and writes to one are ignored.
      - ``STATUS``
      - R
      - Bit 0 ``fill_error`` (sticky, cleared by ``rst_n``), bit 1 core in
-       reset (``rst_n`` low as seen on ``reg_clk``)
+       reset (``rst_n`` low as seen on ``reg_clk``). ``fill_error`` is set in
+       every read acknowledged 4 or more ``reg_clk`` cycles after the fill's
+       transfer.
    * - ``0x0010``
      - ``MBIST_CTRL``
      - R/W
-     - Write 1 to bit 0 to request a run. Reads: bit 0 request pending, bit 1
-       running, bit 2 done
+     - Write 1 to bit 0 to request a run. Reads 0, 1 (pending), 2 (running)
+       or 4 (done), one state at a time
    * - ``0x0014``
      - ``MBIST_FAIL``
      - R
@@ -613,13 +618,15 @@ unused address return 0 and writes to one are ignored.
    * - ``0x0108 + 0x10P``
      - ``STALLS_P``
      - R
-     - Cycles in which pipe P's data stage waited for a fill
+     - Cycles in which the beat at the head of pipe P's data stage waited
+       for a fill
 
 The counters count on ``clk``, are cleared by ``rst_n`` and wrap at 2^32. The
 register block keeps a copy of all twelve that it refreshes through a
 synchronized four-phase handshake, and answers reads from that copy. A read
-returns a value that is at most 64 ``reg_clk`` cycles old, so read counters 64
-``reg_clk`` cycles after the traffic that you want counted has ended. While
+returns a value that the counter held at most 64 ``reg_clk`` cycles before the
+edge that raises ``reg_ack``, so read counters 64 ``reg_clk`` cycles after the
+traffic that you want counted has ended. While
 ``rst_n`` is low the copy keeps its last values.
 
 MBIST
@@ -630,7 +637,9 @@ A write of 1 to ``MBIST_CTRL`` bit 0 requests a run. The core then holds
 its request register to its texel output register, its miss queue and fill
 queue are empty, no miss is outstanding and no slot is live. Probes already
 accepted therefore complete with their texture data, and a texel port that is
-held back delays the run. Then all eleven engines start at once.
+held back delays the run. Then all eleven engines start at once. Every
+``reqP_ready`` is low within 8 ``clk`` cycles of ``reg_ack`` rising for the
+request.
 
 Each engine runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0)
 over its macros, first with the checkerboard background (0101 from bit 0 up)
@@ -638,12 +647,12 @@ and then with the solid background, each with its inverse, so every pair of
 adjacent bits in a word sees 00, 01, 10 and 11. The run ends with every word
 at zero, which leaves every tag invalid. Each macro's fail bit is set by
 any mismatch and stays set until the next run starts. A run takes 5,120
-cycles of March operations plus a few cycles around each change of
-``A_BIST_EN``.
+cycles of March operations. From the end of the drain to the pipes accepting
+requests again, a run takes at most 5,160 cycles.
 
 After the run every tag is invalid and the fill buffer is empty, ``done`` is
 set, and the pipes accept requests again. ``done``
-and the fail bits stay until the next request. A request while a run is pending
+and the fail bits stay until the next request or ``rst_n``. A request while a run is pending
 or running is ignored.
 
 Resets
@@ -659,13 +668,21 @@ MBIST run in progress is abandoned, with ``done`` low, and a request still
 pending starts after the release. After ``rst_n`` rises the core leaves reset
 three edges later (two synchronizer stages and one distribution register) and
 then clears every tag in 256 cycles, during which
-``reqP_ready`` stays low. A request offered from the first cycle after the
-release is accepted when ``reqP_ready`` rises.
+``reqP_ready`` stays low. ``reqP_ready`` rises at the 261st ``clk`` edge after
+the release, unless an MBIST request is pending. A request offered from the
+first cycle after the release is accepted when ``reqP_ready`` rises. ``clk``
+may stop while ``rst_n`` is low; the register port keeps answering.
 
-*``reg_rst_n`` alone.* The register block resets and does not raise
-``reg_ack`` while ``reg_rst_n`` is low. A pending MBIST request is cleared
-unless the core has already taken it. Texture traffic goes on. A request
-offered in the first ``reg_clk`` cycle after the release is acknowledged.
+*``reg_rst_n`` alone.* ``reg_ack`` is low as soon as ``reg_rst_n`` is
+asserted (a simulation that applies flip-flop resets only at clock edges sees
+this from the third ``reg_clk`` edge), and the register block raises no
+``reg_ack`` while ``reg_rst_n`` is low. ``STATUS``, ``MBIST_CTRL`` done,
+``MBIST_FAIL`` and the counters keep their values, because the core holds
+them. A pending MBIST request is cleared unless the core has already taken
+it, and a write that ``reg_rst_n`` cuts before ``reg_ack`` rises may or may not
+request a run. Texture traffic goes on. ``reg_clk`` may stop while
+``reg_rst_n`` is low; texture traffic needs only ``clk``. A request offered in
+the first ``reg_clk`` cycle after the release is acknowledged.
 
 Where requests meet
 -------------------
