@@ -385,12 +385,35 @@ own process:
   SIGNOFF PASS tfe: 31 passed; not applicable: frozen, rebuilt, record
 
 The run wrote the top's figures to ``runs/signoff.csv``: 245.13 mW against
-244.83 mW in the first whole run, setup +0.187 ns and hold +0.066 ns. The
-project's checks were not run one by one on this run; the release run of
-release 1.1 runs all of them on the same commit's layout.
+244.83 mW in the first whole run, setup +0.187 ns and hold +0.066 ns.
 
-Not run
--------
+The project's checks on this run's output, each run alone as ``make signoff``
+runs it:
 
-The project's checks on the top's second whole run were not run in this
-record; the release run of release 1.1 runs them.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``make utilization``
+     - passed: partition 62.0%, strip 60.9%, whole top outside the
+       partitions 48.9%
+   * - ``make power-checks LEVEL=tfe_pipe``, ``LEVEL=tfe``
+     - passed: at 1.613 times the run's power (sustained factor 1.290, so
+       395.3 mW) the top's drop is 0.81% on VDD and 0.86% on VSS and the
+       partition's 0.16%, 0.96% and 1.03% with the levels added; the worst
+       supply segment is at 59.4% of the current density bar (top, VSS
+       Metal1), 47.5% in the partition
+   * - ``make power-breakdown``
+     - passed: 50.95 mW and 245.15 mW by instance sum
+   * - ``make flat-timing`` on sign-off's netlists and parasitics
+     - passed in every mode: setup +0.186 ns at the slow corner, hold
+       +0.054 ns at the fast corner; ``clk`` insertion 2.90 ns and skew
+       0.26 ns (0.51 ns with derates), 1.29 ns and 0.19 ns (0.29 ns) at the
+       fast corner; ``reg_clk`` insertion 0.70 ns and skew 0.04 ns (0.10 ns
+       with derates)
+
+``make netlist-checks`` and ``make equivalence`` were not run alone on this
+output; the release run of release 1.1 ran them on the same layouts and they
+passed.
