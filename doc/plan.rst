@@ -615,9 +615,10 @@ place. Its runs and directed cases are listed in ``tests/cases``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``9703bd9`` (Read the probe queue's head and the
-counters through muxes over their entries only), the last change to
-``rtl/``. The runs that decided it, and the reasons for the last two RTL
-changes, are in the record RTL freeze in ``runs/``. A later RTL change needs
+The RTL was frozen at commit ``9703bd9`` (Read the probe queue's head and
+the counters through muxes over their entries only). Three changes after
+freeze cut release 1.1's power: ``49704a6``, ``5bf9313`` and ``42d5737``.
+The runs that decided the freeze, and the reason of every RTL change after
+it, are in the record RTL freeze in ``runs/``. A later RTL change needs
 a reason from a sign-off report, a review or a failing test, and the record
 of the run that shows it.

@@ -1,9 +1,9 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``9703bd9`` (Read the probe queue's head and the
-counters through muxes over their entries only), the last change to
-``rtl/``. This record gives the RTL changes of the first full pass with their
+The RTL was frozen at commit ``9703bd9`` (Read the probe queue's head and
+the counters through muxes over their entries only). This record gives the
+RTL changes of the first full pass and every change after freeze with their
 reasons, and each level's area and utilization at freeze.
 
 RTL changes of the first full pass

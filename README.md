@@ -14,103 +14,79 @@ four times around the top level `tfe`, with 28 SRAM macros in all.
 
 ## Results
 
-Each figure comes from the run that its row names. "Release 1.0 run" is the
-release record in `runs/`: `make signoff` and then `make handoff` from a fresh
-clone of commit `9415e63`, with `build/` linked to an empty folder.
+`main` is release 1.1, commit `ebd6c04`, with later commits that change only
+the documents and the records. Each figure of release 1.1 comes from the run
+that its row names: "Release 1.1 run" is the release record in `runs/`
+(`make signoff` from a fresh clone of `ebd6c04`, with `build/` linked to an
+empty folder), and "Working sign-off" is the record Working sign-off of
+release 1.1, whose final layouts are byte for byte the release run's. Every
+figure of release 1.0 is from the record Release 1.0 run, except `reg_clk`
+(Flat timing of both clocks on release 1.0's outputs) and the protocol
+models.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock | 150 MHz | met at both levels, slow and fast corners, every mode | Release 1.0 run |
-| Decode lanes `L` | 2 to 8 | 8 | First synthesis |
-| Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 47,172 | Release 1.0 run |
-| Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 26,736 | Release 1.0 run |
-| Partition die | at most 2,850,000 um2 | 2,846,075 um2 | Release 1.0 run |
-| Top die | at most 14,100,000 um2 | 14,010,364 um2 | Release 1.0 run |
-| Sign-off setup and hold slack, partition | 0 ns | +0.232 / +0.056 ns | Release 1.0 run |
-| Sign-off setup and hold slack, top (partitions by their views) | 0 ns | +0.193 / +0.054 ns | Release 1.0 run |
-| Flat setup and hold slack, sign-off parasitics, every mode | 0 ns | +0.192 ns (slow) / +0.039 ns (fast) | Release 1.0 run |
-| Clock insertion, flat, slow corner | at most 5.1 ns | 2.84 ns | Release 1.0 run |
-| Clock skew, flat, slow corner | at most 0.6 ns, with derates too | 0.36 ns (0.60 ns with derates) | Release 1.0 run |
-| Register port clock `reg_clk`, flat, slow corner | at most 5.1 ns and 0.6 ns, with derates too | insertion 0.73 ns, skew 0.05 ns (0.11 ns with derates) | Flat timing of both clocks on release 1.0's outputs |
-| RTL line and branch coverage | 90% | 99.8% lines, 99.5% branches (partition); 99.8% lines, 99.3% branches (top) | Release 1.0 run |
-| Utilization, partition's core | 62% (60% to 64%) | 61.5% | Release 1.0 run |
-| Utilization, top's strip | 62% (60% to 64%) | 61.2% | Release 1.0 run |
-| Utilization, whole top outside the partitions (not judged) | none | 49.5%, the channels' port buffers included | Release 1.0 run |
-| Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | Release 1.0 run |
-| Hit latency, first probe | at most 18 cycles | 17 | Release 1.0 run |
-| Static drop, partition, sign-off power | at most 0.4% | 0.109% | Release 1.0 run |
-| Static drop, top, sign-off power | at most 1.2% | 0.636% | Release 1.0 run |
-| Static drop at 1.25 times sustained power | at most 2% per rail, levels added | partition 0.16% VDD, 0.18% VSS; top 0.99% VDD, 1.03% VSS; added 1.15% and 1.21% | Release 1.0 run |
-| Current density at 1.25 times sustained power | under 60% of the DC limit | no segment over; worst 74.6% of that bar (top, VDD Metal1 rail in the strip), partition worst 57.8% | Release 1.0 run |
-| MBIST on the flat hand-off netlist | passes, planted fault fails | all 28 macros ran, `MBIST_FAIL` 0; a stuck bit reads 0x00008000 | Release 1.0 run |
-| Scan chains | 8 per pipe, 8 in the strip | 40 chains, 55,699 flops, longest 1,511, each shifts its pattern | Release 1.0 run |
-| Equivalence of the last netlists with the RTL | equivalent | both levels, from reset, every point compared | Release 1.0 run |
-| Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | 100% of 30, 100% of 20 | Release 1.0 run |
-| Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 86.7% of 30, 90% of 20 | Release 1.0 run |
-| DRC and LVS, both levels | no violation | 0 DRC violations (main rules), LVS clean | Release 1.0 run |
-| Protocol models | pass within 5 minutes each | 87 s and 81 s, six planted faults found | Uklune-TFE protocol models, last run |
+| Target | Limit | Release 1.1 | Release 1.0 | Run of the 1.1 figure |
+|---|---|---|---|---|
+| Core clock | 150 MHz | met at both levels, slow and fast corners, every mode | met | Release 1.1 run |
+| Decode lanes `L` | 2 to 8 | 8 | 8 | First synthesis |
+| Sign-off power, workload, slow corner, top with its four partitions | at most 273 mW from 1.1 on | 245.13 mW | 321.3 mW | Release 1.1 run |
+| Sign-off power, partition | at most 57.7 mW from 1.1 on | 50.945 mW | 67.83 mW | Release 1.1 run |
+| Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 48,175 | 47,172 | Working sign-off |
+| Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 27,257 | 26,736 | Working sign-off |
+| Partition die | at most 2,850,000 um2 | 2,846,075 um2 | 2,846,075 um2 | Working sign-off |
+| Top die | at most 14,100,000 um2 | 14,010,364 um2 | 14,010,364 um2 | Working sign-off |
+| Sign-off setup and hold slack, partition | 0 ns | +0.270 / +0.045 ns | +0.232 / +0.056 ns | Release 1.1 run |
+| Sign-off setup and hold slack, top (partitions by their views) | 0 ns | +0.187 / +0.066 ns | +0.193 / +0.054 ns | Release 1.1 run |
+| Flat setup and hold slack, sign-off parasitics, every mode | 0 ns | +0.186 ns (slow) / +0.054 ns (fast) | +0.192 / +0.039 ns | Working sign-off |
+| Clock insertion, flat, slow corner | at most 5.1 ns | 2.90 ns | 2.84 ns | Working sign-off |
+| Clock skew, flat, slow corner | at most 0.6 ns, with derates too | 0.26 ns (0.51 ns with derates) | 0.36 ns (0.60 ns) | Working sign-off |
+| Register port clock `reg_clk`, flat, slow corner | at most 5.1 ns and 0.6 ns, with derates too | insertion 0.70 ns, skew 0.04 ns (0.10 ns with derates) | 0.73 ns, 0.05 ns (0.11 ns) | Working sign-off |
+| RTL line and branch coverage | 90% | 99.8% and 99.6% (partition), 99.9% and 99.3% (top) | 99.8% and 99.5%, 99.8% and 99.3% | Working sign-off |
+| Utilization, partition's core | 62% (60% to 64%) | 62.0% | 61.5% | Working sign-off |
+| Utilization, top's strip | 62% (60% to 64%) | 60.9% | 61.2% | Working sign-off |
+| Utilization, whole top outside the partitions (not judged) | none | 48.9% | 49.5% | Working sign-off |
+| Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | 4,000 | Working sign-off |
+| Hit latency, first probe | at most 18 cycles | 17 | 17 | Working sign-off |
+| Static drop, partition, sign-off power | at most 0.4% | 0.101% | 0.109% | Working sign-off |
+| Static drop, top, sign-off power | at most 1.2% | 0.536% | 0.636% | Working sign-off |
+| Static drop at 1.25 times sustained power | at most 2% per rail, levels added | partition 0.15% VDD, 0.16% VSS; top 0.81% VDD, 0.86% VSS; added 0.96% and 1.03% | partition 0.16% and 0.18%, top 0.99% and 1.03%, added 1.15% and 1.21% | Working sign-off |
+| Current density at 1.25 times sustained power | under 60% of the DC limit | no segment over; worst 59.4% of that bar (top, VSS Metal1), partition 47.5% | worst 74.6%, partition 57.8% | Working sign-off |
+| MBIST on the flat netlist | passes, planted fault fails | `MBIST_FAIL` 0; a stuck bit reads 0x00008000 | the same | Working sign-off |
+| Scan chains | 8 per pipe, 8 in the strip | 40 chains, each shifts its pattern | 40 chains, 55,699 flops, longest 1,511 | Working sign-off |
+| Equivalence of the last netlists with the RTL | equivalent | both levels; the top compares 3,690 of 3,690 points | both levels | Working sign-off |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | 100% of 30, 100% of 20 | 100%, 100% | Working sign-off |
+| Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 86.7% of 30, 85% of 20 | 86.7%, 90% | Working sign-off |
+| DRC and LVS, both levels | no violation | 0 DRC violations (main rules), LVS clean | the same | Release 1.1 run |
+| Protocol models | pass within 5 minutes each | not run for 1.1 | 87 s and 81 s, six planted faults found | Uklune-TFE protocol models, last run |
 
 ## Status
 
-Release 1.0, commit `9415e63`, is signed off at both levels for release.
+Release 1.1, commit `ebd6c04`, is signed off at both levels for release.
 From a fresh clone of that commit with an empty `build/`, `make signoff`
-ended with both levels SIGNOFF PASS under the release bars (`signoff run
---release`): the partition `tfe_pipe` with 30 checks passed and the top `tfe`
-with 32, the record check of each holding every main figure within 2% of
-`runs/signoff.csv`. A release run can't write that file, so it holds the
-figures that the closure sign-off recorded (Closure sign-off from a clean
-checkout); the release run's figures equal them to the file's six
-significant digits. `signoff/pending` is empty, so no item was open. Every
-project check passed on the same run: scan shift, four-state reset, flat
-MBIST, equivalence, utilization, drop and current density at 1.25 times the
-sustained run's power at both levels, flat timing in every mode at both
-corners, and the worst-path lists. `make handoff` then wrote the 36 files of
-the hand-off, every report ending PASS (record Release 1.0 run).
+ended with both levels SIGNOFF PASS under the release bars: the partition
+`tfe_pipe` with 30 checks passed and the top `tfe` with 32, the record check
+of each holding every main figure within 2% of `runs/signoff.csv`, which the
+working sign-off wrote. `signoff/pending` was empty, and every project check
+passed on the same run (record Release 1.1 run). That run's hand-off was not
+kept: `make handoff` rebuilds it from the commit after a whole sign-off.
 
-Still open or at a margin, none of them a failed check in the release run:
-the top's flat clock skew with derates is 0.60 ns against the 0.6 ns skew
-limit (the plan then measured skew without derates, 0.36 ns), and 0.61 ns on
-the hand-off's nominal parasitics; the partition's mutation draw is at its
-bar, 26 of 30; and the equivalence check gave no answer within 900 s for a
-planted AND2 swapped for an OR2 behind the gather stage, which the tools
-folder's README lists. The RTL is frozen at commit `9703bd9`, the last change
-to `rtl/` (record RTL freeze).
+Release 1.1 cuts the workload's power by 24% with the function, the
+memories, the ports and the outlines of 1.0. The cache banks are read only
+for the blocks that a beat uses and not again for a block that their output
+registers hold, idle registers of the MBIST engines, the strip's slot state
+and its event counters no longer load in every cycle, the top's clock tree
+is built of buffers with its gates placed near their registers, and the fill
+buffer's macro columns stand apart with no rows between them (records Power
+recovery for release 1.1, Top clock skew for release 1.1, design review P-7
+and P-9).
 
-Flat timing now also holds the skew with derates to the 0.6 ns limit. On
-release 1.0's sign-off outputs it passes at 0.599 ns, and on release 1.0's
-hand-off it fails at 0.613 ns in every mode at the slow corner (Flat timing
-of both clocks on release 1.0's outputs).
+Still at a margin, none of them a failed check: the partition's mutation
+draw is at its bar, 26 of 30; and the equivalence check gave no answer
+within 900 s for a planted AND2 swapped for an OR2 behind the gather stage,
+which the tools folder's README lists.
 
-Release 1.1, which must draw at most 273 mW in the sign-off workload with
-each partition at most 57.7 mW, is under way on `main` and not yet signed
-off for release. The cache banks are now read only for the blocks that a
-beat uses and not again for a block that their output registers hold, and
-idle registers of the MBIST engines, the strip's slot state and its event
-counters no longer load in every cycle (record Power recovery for release
-1.1). In the working sign-off (record Working sign-off of release 1.1):
-
-* The partition `tfe_pipe` is SIGNOFF PASS with 29 checks passed, at
-  50.95 mW against 67.83 mW in release 1.0, setup +0.270 ns, hold
-  +0.045 ns, 62.0% utilization at its frozen outline.
-* The top `tfe` is SIGNOFF PASS with 31 checks passed, at 245.13 mW
-  against 321.3 mW in release 1.0, setup +0.187 ns, hold +0.066 ns, 60.9%
-  of its strip. Its first whole run had failed `drc` on a TopMetal2 stripe
-  that the grid builder drew in the fill buffer's column gap; the gap now
-  holds no rows, and `signoff/pending` is empty (design review P-9).
-* On the top's first whole run, flat timing on sign-off's netlists and parasitics passed in every mode:
-  skew with derates 0.54 ns at the slow corner against 0.60 ns in release
-  1.0, `reg_clk` insertion 0.69 ns and skew 0.04 ns. The top's clock gates
-  share their registers out by place and the tree is built of buffers and
-  evened out on the routed wires (record Top clock skew for release 1.1).
-* The fill buffer's macro columns stand 16 gcells apart, which lets the
-  strip's wires cross the block in its middle rather than round its ends
-  (design review P-7).
-* Every project check passed on the partition's run and the top's first whole run: netlist checks, equivalence,
-  utilization, drop and current density, power breakdown, flat timing and
-  the worst paths.
-
-`make power-breakdown` gives each level's power by group and by unit from a
-whole sign-off run (record Power breakdown of release 1.0).
+The RTL was frozen at commit `9703bd9`. Three changes after freeze, all for
+release 1.1's power, change `rtl/` since: `49704a6`, `5bf9313` and
+`42d5737` (record RTL freeze, which gives the reason of each).
 
 ## Building, testing, signing off and the hand-off
 
@@ -141,8 +117,10 @@ both levels, flat timing on sign-off's netlists and parasitics, and the worst
 paths of both runs. It ends with one line that says whether everything
 passed. `make signoff RELEASE=0` runs the working sign-off instead, which
 adds the kit's extra DRC rules and writes its figures to `runs/signoff.csv`.
-In the release run the whole target took 9,997 s (2 h 47 min) on this
-machine, and `make handoff` 121 s after it. Run one whole sign-off at a time: two side by side ran this machine out of
+On a machine with 15 AMD EPYC cores and 48 GiB the whole target took
+10,662 s (2 h 58 min) in release 1.1's release run and 9,997 s in release
+1.0's, and `make handoff` 121 s after 1.0's; the same 1.0 run took 19,768 s
+on another machine of that kind. Run one whole sign-off at a time: two side by side ran this machine out of
 memory in a DRC deck (Top sign-off, first whole run).
 
 `make handoff` writes the views and reports of both levels into
@@ -187,24 +165,26 @@ equivalence check run on the tools listed in the tools folder's README
 the steps that each runs. OpenROAD draws the layout pictures, KLayout
 merges the GDS, and `rumur` (a Debian package) checks the protocol models. The PDK is IHP SG13G2 as installed under `$PDK_ROOT`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `9415e63` on `main`. Its figures come from the
-release record (Release 1.0 run), and the commits after it change only the
-documents, the records and the pictures. The hand-off that chip integration takes is what
-`make handoff` writes from that commit: for each level the GDS, the LEF
-abstract, Liberty and SPEF at three corners, the netlists with and without
-supplies, the constraints of each mode, and the drop, current density and
-equivalence reports; for the top also the MBIST and scan shift reports; and a
-manifest of SHA-256 digests. Generated files are not committed; the views are
-rebuilt from the committed sources, and the layouts repeat exactly (both
-levels' final DEF files were byte for byte those of the closure sign-off).
+Release 1.1 is commit `ebd6c04` and release 1.0 is commit `9415e63`, both on
+`main`. To rebuild and sign off release 1.0, check its commit out into a
+clone of its own, link `build/` to an empty folder and run the commands above
+(`git checkout 9415e63`, then `make signoff` and `make handoff`). The
+hand-off that chip integration takes is what `make handoff` writes from a
+release's commit: for each level the GDS, the LEF abstract, Liberty and SPEF
+at three corners, the netlists with and without supplies, the constraints of
+each mode, and the drop, current density and equivalence reports; for the
+top also the MBIST and scan shift reports; and a manifest of SHA-256
+digests. Generated files are not committed; the views are rebuilt from the
+committed sources, and the layouts repeat exactly (both releases' final DEF
+files were byte for byte those of their working sign-off).
 
-Release 1.0 does not include, or did not check:
+Neither release includes, or checked:
 
 * The kit's extra DRC rules: the release bars leave them out at either
-  level's size. They ran on the same layouts, with no marker, in the closure
-  sign-off (Closure sign-off from a clean checkout).
+  level's size. They ran on the same layouts, with no marker, in the
+  working sign-off of each release.
 * Metal density and fill: no fill is drawn and density was not checked; both
   are the chip's.
 * A pad ring, seal ring, package or bumps: drop and current stop at the ten
@@ -219,14 +199,14 @@ Release 1.0 does not include, or did not check:
 * MBIST at speed: the MBIST simulation has no delays, and at-speed operation
   rests on static timing in the `mbist` mode.
 * Glitch power: sign-off's activity comes from a run without cell delays.
-* The `reg_clk` tree in flat timing: the release's check did not measure
-  it. Flat timing measures it since, and on release 1.0's sign-off outputs
-  it gave 0.73 ns of insertion and 0.05 ns of skew at the slow corner (Flat
-  timing of both clocks on release 1.0's outputs).
+* The `reg_clk` tree in release 1.0's flat timing, which did not measure
+  it then; on 1.0's sign-off outputs it gives 0.73 ns of insertion and
+  0.05 ns of skew at the slow corner (Flat timing of both clocks on release
+  1.0's outputs). Release 1.1's flat timing measures it.
 * The protocol models, which need `rumur` and run in neither CI nor
   `make signoff`; their figures are from their last run.
 * A stricter antenna deck, which counts a diode only on the net that it
-  protects, was run by hand once on the release's top GDS (with the four
+  protects, was run by hand once on release 1.0's top GDS (with the four
   partitions in it) and found no marker in 31 minutes; a planted 120 um2
   Metal1 plate on an inverter's input gave 14 markers. It is not part of
   `make signoff`.
