@@ -7,9 +7,11 @@ place it in the chip as a single macro from its hand-off views (Hand-off
 views, reports and flat timing). What is seen at its ports and registers is
 specified in the interface guide (Uklune-TFE interface).
 
-Unless a figure names another run, it comes from the release run of 1.0
-(Release 1.0 run), in which both levels ended SIGNOFF PASS under the release
-bars and the hand-off was built from the same databases.
+Unless a figure names another run, it comes from release 1.1: the project's
+checks on the output of its working sign-off (Working sign-off of release
+1.1), whose final layouts are byte for byte those of the release run
+(Release 1.1 run), in which both levels ended SIGNOFF PASS under the release
+bars.
 
 Outline
 -------
@@ -208,14 +210,14 @@ Current at the taps
 
 The specification measures the supply at 1.25 times the power of the
 sustained run, in which every pipe runs at the full BC1 trilinear rate and
-the fill port is busy in every cycle. The sign-off power is 321.3 mW at the
+the fill port is busy in every cycle. The sign-off power is 245.13 mW at the
 slow corner (1.08 V, 125 C), from the activity of the testbench's workload
-run, with each partition counted at the 67.8 mW of its own run. The workload
+run, with each partition counted at the 50.95 mW of its own run. The workload
 spends 2,700 of its 3,483 cycles at full rate and the rest in reset, the tag
 clear and the drain, so charging its whole energy to the busy cycles bounds
 the sustained run's power at 1.290 times the sign-off power. The taps must
-therefore deliver 1.613 times the sign-off power (518.0 mW), which is
-479.7 mA on each net, or 95.9 mA per tap on average. These factors are the
+therefore deliver 1.613 times the sign-off power (395.3 mW), which is
+366.0 mA on each net, or 73.2 mA per tap on average. These factors are the
 ones that ``make power-checks LEVEL=tfe`` prints for that run's output.
 
 Current does not divide evenly between the taps. Each tap's share below is
@@ -225,7 +227,7 @@ it and the hand-off's drop report lists it. The solver holds every rectangle of 
 the same ideal voltage, so a ring that lets the taps of a net differ will
 move current between them.
 
-.. list-table:: Current per tap (Release 1.0 run)
+.. list-table:: Current per tap
    :header-rows: 1
    :widths: 40 30 30
 
@@ -233,64 +235,64 @@ move current between them.
      - At sign-off power (mA)
      - At 1.25 times sustained power (mA)
    * - VDD north 0.1
-     - 64.2
-     - 103.6
+     - 49.0
+     - 79.1
    * - VDD south 0.3
-     - 52.3
-     - 84.4
+     - 40.1
+     - 64.7
    * - VDD north 0.5
-     - 65.3
-     - 105.3
+     - 49.8
+     - 80.3
    * - VDD south 0.7
-     - 52.4
-     - 84.5
+     - 40.0
+     - 64.5
    * - VDD north 0.9
-     - 63.3
-     - 102.0
+     - 48.0
+     - 77.5
    * - VSS south 0.1
-     - 44.5
-     - 71.7
+     - 34.1
+     - 54.9
    * - VSS north 0.3
-     - 83.2
-     - 134.1
+     - 63.6
+     - 102.5
    * - VSS south 0.5
-     - 47.3
-     - 76.2
+     - 36.2
+     - 58.3
    * - VSS north 0.7
-     - 82.9
-     - 133.6
+     - 63.1
+     - 101.7
    * - VSS south 0.9
-     - 39.7
-     - 64.1
+     - 30.1
+     - 48.6
    * - Each net, all five taps
-     - 297.5
-     - 479.7
+     - 227.0
+     - 366.0
 
 The rectangle that carries the most current is one of the seven of the VDD
-tap south 0.7, at x = 2,194.9 to 2,213.9 um, with 14.15 mA at sign-off power
-and 22.8 mA at 1.25 times sustained power, and for VSS one of the tap north
-0.7, at x = 1,829.9 to 1,848.9 um, with 19.31 mA and 31.1 mA.
+tap south 0.7, at x = 2,194.9 to 2,213.9 um, with 10.82 mA at sign-off power
+and 17.5 mA at 1.25 times sustained power, and for VSS one of the tap north
+0.7, at x = 1,829.9 to 1,848.9 um, with 14.69 mA and 23.7 mA.
 
-Size each connection for its own tap's figure, 134.1 mA at the worst VSS tap
-and 105.3 mA at the worst VDD tap, and not for the average. The shares belong
+Size each connection for its own tap's figure, 102.5 mA at the worst VSS tap
+and 80.3 mA at the worst VDD tap, and not for the average. The shares belong
 to the grid of that run. A change of the grid inside ``tfe`` can move current
 between the taps of a net, but it does not move the taps.
 
 Drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 1.613 times the sign-off power the static drop from the taps is 0.99% on
-VDD and 1.03% on VSS over the top's grid, and 0.16% and 0.18% inside a
+At 1.613 times the sign-off power the static drop from the taps is 0.81% on
+VDD and 0.86% on VSS over the top's grid, and 0.15% and 0.16% inside a
 partition at 1.613 times its own sign-off power. The drops of the two levels
-add, to 1.15% and 1.21% against the specification's 2% per rail. Both
+add, to 0.96% and 1.03% against the specification's 2% per rail. Both
 figures take the taps as ideal sources, so the drop in the pad ring and the
 package is the chip's own and comes on top.
 
 The current density is judged against 60% of the technology LEF's DC limit
 at the same power, and no segment of either level is over that bar. The
-worst segment of the top is a Metal1 rail of the strip at 74.6% of the bar
-(VDD) and 54.4% (VSS); TopMetal2 reaches at most 12.2%, next to the taps.
-The partition's worst is 57.8%, on a Metal1 rail. The hand-off's current
+worst segment of the top is a Metal1 rail at 59.4% of the bar (VSS) and
+51.0% (VDD); TopMetal2 reaches at most 9.3%. The partition's worst is 47.5%,
+on a VSS Metal1 rail. The hand-off's current
 density reports list the worst segment of every layer.
 
 Clocks
@@ -317,34 +319,31 @@ register block.
      - 40 ns
      - 40 ns
    * - Pin capacitance, slow corner
-     - 87.2 fF
-     - 44.6 fF
+     - 45.1 fF
+     - 40.9 fF
    * - Mean arrival at the strip's registers, slow, typical and fast
-     - 2.53, 1.60 and 1.07 ns
-     - 0.67, 0.42 and 0.29 ns
+     - 2.62, 1.67 and 1.12 ns
+     - 0.66, 0.42 and 0.29 ns
    * - Latest arrival (insertion), flat, slow and fast
-     - 2.84 and 1.29 ns
-     - 0.73 and 0.31 ns
+     - 2.90 and 1.29 ns
+     - 0.70 and 0.32 ns
    * - Skew, flat, slow and fast
-     - 0.36 and 0.21 ns
-     - 0.05 and 0.03 ns
+     - 0.26 and 0.19 ns
+     - 0.04 and 0.03 ns
    * - Skew with the 5% derates, flat, slow and fast
-     - 0.60 and 0.32 ns
-     - 0.11 and 0.05 ns
+     - 0.51 and 0.29 ns
+     - 0.10 and 0.06 ns
 
 The pin capacitance is that of the hand-off's timing views, and the flat
-figures come from flat timing on sign-off's netlists and parasitics, those of
-``reg_clk`` on release 1.0's sign-off outputs (Flat timing of both clocks on
-release 1.0's outputs). The flat figures of ``clk`` count every register and
-macro clock pin of the strip and of the four partitions. The partitions'
-registers arrive at 2.48 to 2.65 ns at the slow corner, and the strip's at
-2.58 to 2.84 ns. Those of ``reg_clk`` count its 452 registers, all in the
-strip. The specification's limits are 5.1 ns of insertion and 0.6 ns of
-skew, for each clock and for the skew with derates too. The skew of ``clk``
-with derates is at that limit, 0.599 ns in the run that measured
-``reg_clk``. The mean arrivals come from sign-off's clock check, which also
-finds every port register of ``clk`` within 0.18 ns of its mean at the slow
-corner.
+figures come from flat timing on sign-off's netlists and parasitics. The flat
+figures of ``clk`` count every register and macro clock pin of the strip and
+of the four partitions. The partitions' registers arrive at 2.68 to 2.89 ns
+at the slow corner, and the strip's at 2.64 to 2.90 ns. Those of
+``reg_clk`` count its 452 registers, all in the strip. The specification's
+limits are 5.1 ns of insertion and 0.6 ns of skew, for each clock and for the
+skew with derates too. The mean arrivals come from sign-off's clock check,
+which also finds every port register of ``clk`` within 0.134 ns of its mean
+at the slow corner.
 
 Drive each clock pin at least as strongly as an ``sg13g2_buf_4``, the driver
 with which every input of ``tfe`` was timed. The timing views state the
@@ -355,7 +354,7 @@ partitions.
 Port budgets count from the mean arrival of the clock at ``tfe``'s
 registers and not from the clock pin. Balance the chip's tree so that the
 registers that face ``tfe``'s ports see the edge when ``tfe``'s registers do,
-2.53 ns after the ``clk`` pin at the slow corner, or take the difference out
+2.62 ns after the ``clk`` pin at the slow corner, or take the difference out
 of the budgets below.
 
 Resets and clock domains
@@ -511,7 +510,7 @@ Tie ``scan_en`` and ``test_mode`` to 0 in functional operation. Every
 flip-flop is on one of 40 scan chains, and no chain crosses a clock domain.
 The clock gates open when ``scan_en`` is high.
 
-.. list-table:: Scan chains (Release 1.0 run, the hand-off's scan shift report)
+.. list-table:: Scan chains (Release 1.0 run, the hand-off's scan shift report; release 1.1 passed the same check on its 40 chains, whose lengths were not copied)
    :header-rows: 1
    :widths: 36 24 14 26
 
@@ -549,7 +548,7 @@ reports and flat timing). Note the following before you rely on them.
 * The parasitics are the flow's extraction with the kit's nominal rules, so
   the slow, typical and fast files of a level hold the same values.
   Sign-off scales every capacitance by 1.12 at the slow corner and 0.88 at
-  the fast one. In the release run, flat setup slack at the slow corner is
+  the fast one. In release 1.0's release run, flat setup slack at the slow corner is
   +0.236 ns on the hand-off's parasitics and +0.192 ns on sign-off's, and
   flat hold slack at the fast corner +0.048 ns and +0.039 ns, so apply
   sign-off's scaling before you count on the margin. The clock figures
