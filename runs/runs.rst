@@ -358,6 +358,16 @@ each run's record.
      - 0
      - strip 60.9%
      - Working sign-off of release 1.1
+   * - both
+     - release run of 1.1 from a fresh clone of ``ebd6c04``, SIGNOFF PASS at
+       both levels under the release bars
+     - +0.270 (partition), +0.187 (top)
+     - 0
+     - +0.045 (partition), +0.066 (top)
+     - 0
+     - 0
+     - 62.0%, strip 60.9%
+     - Release 1.1 run
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first
