@@ -32,11 +32,7 @@ module tfe_regs
   localparam logic [15:0] ADDRESS_MBIST_FAIL = 16'h0014;
 
   // Synchronize the core's status
-  logic in_reset_sync;
-  logic fill_error_sync;
-  logic taken_sync;
-  logic running_sync;
-  logic done_sync;
+  logic [4:0] core_state_sync;
 
   tfe_sync #(
     .WIDTH (5)
@@ -44,8 +40,41 @@ module tfe_regs
     .clk      (reg_clk),
     .rst_n    (reg_rst_n),
     .async_in ({core_in_reset, fill_error, mbist_taken, mbist_running, mbist_done}),
-    .sync_out ({in_reset_sync, fill_error_sync, taken_sync, running_sync, done_sync})
+    .sync_out (core_state_sync)
   );
+
+  // Take the five bits as one state only when two samples in a row agree.
+  // Bits that change at one core edge can resolve a reg_clk cycle apart, and
+  // a single sample can then mix the old state with the new one.
+  logic [4:0] core_state_last;
+  logic       core_state_stable;
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      core_state_last <= '0;
+    end else begin
+      core_state_last <= core_state_sync;
+    end
+  end
+
+  assign core_state_stable = (core_state_sync == core_state_last);
+
+  logic [4:0] core_state;
+
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      core_state <= '0;
+    end else if (core_state_stable) begin
+      core_state <= core_state_sync;
+    end
+  end
+
+  logic in_reset;
+  logic fill_error_seen;
+  logic taken;
+  logic running;
+  logic done;
+  assign {in_reset, fill_error_seen, taken, running, done} = core_state;
 
   // Register the port
   logic        request;
@@ -79,17 +108,29 @@ module tfe_regs
   assign counter_address = (address[15:6] == 10'h004) && (address[3:2] != 2'd3)
                         && (address[1:0] == 2'd0);
 
-  logic        mbist_pending;
-  assign mbist_pending = mbist_request || (taken_sync && !running_sync);
+  // Read one MBIST state at a time
+  logic [2:0] mbist_state;
+
+  always_comb begin
+    if (running) begin
+      mbist_state = 3'b010;
+    end else if (mbist_request || taken) begin
+      mbist_state = 3'b001;
+    end else if (done) begin
+      mbist_state = 3'b100;
+    end else begin
+      mbist_state = 3'b000;
+    end
+  end
 
   always_comb begin
     read_value = '0;
     case (address)
       ADDRESS_ID: read_value = IDENTIFICATION;
       ADDRESS_CONFIG: read_value = {16'd0, 8'd4, 8'(LANES)};
-      ADDRESS_STATUS: read_value = {30'd0, in_reset_sync, fill_error_sync};
-      ADDRESS_MBIST_CTRL: read_value = {29'd0, done_sync, running_sync, mbist_pending};
-      ADDRESS_MBIST_FAIL: read_value = done_sync ? {4'd0, mbist_fail} : 32'd0;
+      ADDRESS_STATUS: read_value = {30'd0, in_reset, fill_error_seen};
+      ADDRESS_MBIST_CTRL: read_value = {29'd0, mbist_state};
+      ADDRESS_MBIST_FAIL: read_value = mbist_state[2] ? {4'd0, mbist_fail} : 32'd0;
       default: begin
         // A mux over the 12 counters only: indexes 12 to 15 read zero
         for (int i = 0; i < 12; i++) begin
@@ -124,9 +165,9 @@ module tfe_regs
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       mbist_request <= 1'b0;
-    end else if (mbist_write && !mbist_request && !taken_sync) begin
+    end else if (mbist_write && !mbist_state[0] && !mbist_state[1]) begin
       mbist_request <= 1'b1;
-    end else if (taken_sync) begin
+    end else if (taken) begin
       mbist_request <= 1'b0;
     end
   end

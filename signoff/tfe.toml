@@ -70,20 +70,25 @@ reason = "both resets are asserted asynchronously and released through a synchro
 # Crossings between clk and reg_clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_strip.core_in_reset", "u_strip.u_deliver.fill_error", "u_strip.u_mbist.taken", "u_strip.u_mbist.running", "u_strip.u_mbist.done", "u_strip.u_counters.acknowledge", "u_strip.u_counters.request", "u_strip.u_regs.mbist_request"]
-reason = "single-bit levels, each held until the other side has seen it, into two-stage synchronizers"
+from = ["u_strip.core_in_reset", "u_strip.u_deliver.fill_error", "u_strip.u_mbist.taken", "u_strip.u_mbist.running", "u_strip.u_mbist.done"]
+reason = "levels into two-stage synchronizers. The register block takes the five bits as one state only when two successive samples agree, so bits that change at one core edge are never read partly old and partly new"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_strip.u_counters.acknowledge", "u_strip.u_counters.request", "u_strip.u_regs.mbist_request"]
+reason = "single-bit handshake levels into two-stage synchronizers, each held until the other side has answered or a reset clears it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_strip.u_counters.snapshot"]
 to = ["u_strip.u_counters.copy"]
-reason = "the snapshot is loaded before acknowledge rises and held while it is high, and the copy loads only on the synchronized acknowledge"
+reason = "the snapshot loads at the edge at which acknowledge rises and holds while it is high, and the copy loads only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_strip.u_mbist.fail"]
 to = ["u_strip.u_regs.reg_rdata"]
-reason = "the fail bits are held from before done rises until the next run starts, and a read returns them only while the synchronized done is high"
+reason = "the fail bits load at the edge at which done rises and hold until the next run ends, and a read returns them only once two samples of the synchronized done agree and until a new request"
 
 # A stuck bit in the model of the 256 x 64 data macros must fail MBIST on the
 # flat layout netlists of the top and its four partitions
