@@ -9,7 +9,8 @@ module tfe_counter_copy (
   input  logic [3:0]       event_miss,
   input  logic [3:0]       event_stall,
 
-  output logic [11:0][31:0] copy
+  output logic [11:0][31:0] copy,
+  output logic              copy_valid
 );
 
   // Register the pipes' pulses, three counters for each pipe
@@ -127,6 +128,15 @@ module tfe_counter_copy (
       copy <= '0;
     end else if (request && acknowledge_sync) begin
       copy <= snapshot;
+    end
+  end
+
+  // Flag the first copy after reg_rst_n
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      copy_valid <= 1'b0;
+    end else if (request && acknowledge_sync) begin
+      copy_valid <= 1'b1;
     end
   end
 

@@ -20,6 +20,7 @@ module tfe_regs
   input  logic [27:0]       mbist_fail,
   output logic              mbist_request,
 
+  input  logic              copy_valid,
   input  logic [11:0][31:0] counter_copy
 );
 
@@ -47,6 +48,7 @@ module tfe_regs
   // Bits that change at one core edge can resolve a reg_clk cycle apart, and
   // a single sample can then mix the old state with the new one.
   logic [4:0] core_state_last;
+  logic [1:0] core_state_age;
   logic       core_state_stable;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
@@ -57,15 +59,28 @@ module tfe_regs
     end
   end
 
-  assign core_state_stable = (core_state_sync == core_state_last);
+  // Compare from the third edge after reg_rst_n on. Before it, a sample can
+  // still be the synchronizer's reset value.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      core_state_age <= '0;
+    end else if (core_state_age != 2'd3) begin
+      core_state_age <= core_state_age + 2'd1;
+    end
+  end
+
+  assign core_state_stable = (core_state_sync == core_state_last) && (core_state_age == 2'd3);
 
   logic [4:0] core_state;
+  logic       core_state_valid;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       core_state <= '0;
+      core_state_valid <= 1'b0;
     end else if (core_state_stable) begin
       core_state <= core_state_sync;
+      core_state_valid <= 1'b1;
     end
   end
 
@@ -143,8 +158,12 @@ module tfe_regs
   end
 
   // Acknowledge once for each request
+  // After reg_rst_n, wait for the core's state and a new counter copy. The
+  // copy is not awaited while the core is in reset, because clk may stop then.
+  logic ready;
   logic start;
-  assign start = request && !reg_ack;
+  assign ready = core_state_valid && (copy_valid || in_reset);
+  assign start = request && !reg_ack && ready;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin

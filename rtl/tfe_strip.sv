@@ -268,6 +268,7 @@ module tfe_strip
 
   // Counters
   logic [11:0][31:0] counter_copy;
+  logic              copy_valid;
 
   tfe_counter_copy u_counters (
     .clk         (clk),
@@ -277,7 +278,8 @@ module tfe_strip
     .event_probe (event_probe),
     .event_miss  (event_miss),
     .event_stall (event_stall),
-    .copy        (counter_copy)
+    .copy        (counter_copy),
+    .copy_valid  (copy_valid)
   );
 
   // Flag the core reset for the register clock from a register
@@ -308,6 +310,7 @@ module tfe_strip
     .mbist_done    (mbist_finished),
     .mbist_fail    (mbist_result),
     .mbist_request (mbist_request),
+    .copy_valid    (copy_valid),
     .counter_copy  (counter_copy)
   );
 
