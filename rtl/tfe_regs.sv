@@ -181,12 +181,14 @@ module tfe_regs
   logic mbist_write;
   assign mbist_write = start && write && (address == ADDRESS_MBIST_CTRL) && write_run;
 
+  // Hold the request until the run is seen running. A core reset clears the
+  // core's drain, and the core takes the request again after the release.
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       mbist_request <= 1'b0;
     end else if (mbist_write && !mbist_state[0] && !mbist_state[1]) begin
       mbist_request <= 1'b1;
-    end else if (taken) begin
+    end else if (running) begin
       mbist_request <= 1'b0;
     end
   end
