@@ -9,7 +9,8 @@ BENCH_SECONDS := 120
 # One run a word; a comma separates the plusargs of a run
 BENCH_RUNS := test=formats test=misses test=collisions test=workload test=latency \
 	test=backpressure test=reset_core test=reset_reg test=registers test=mbist \
-	test=mbist_traffic test=random,seed=3
+	test=mbist_traffic test=random,seed=3 test=reg_reset_values test=mbist_reset_pending \
+	test=mbist_reset_run
 BENCH_4STATE_RUN := test=reset_core
 
 # The macros' top modules come from tb/tfe_tb_macros.sv, which wraps the kit's
@@ -29,10 +30,11 @@ BENCH_DEFINES := -DFUNCTIONAL --timescale 1ns/1ps
 BENCH_BINARY := $(BENCH_DIR)/obj/Vtfe_tb
 
 # A run passes when its last line, past the simulator's closing report, is BENCH PASS
+# A failed run is named by its first BENCH FAIL or error line
 define bench_verdict
 verdict=$$(grep -v -E '^(- |FIGURE |\s*$$)' $(1) | tail -n 1); \
 if grep -q 'BENCH FAIL' $(1) || [ "$$verdict" != "BENCH PASS" ]; then \
-  echo "FAIL $(2): $$(grep -m 1 'BENCH FAIL' $(1) || echo "$$verdict")"; false; \
+  echo "FAIL $(2): $$(grep -m 1 -E 'BENCH FAIL|%Error' $(1) || echo "$$verdict")"; false; \
 else \
   echo "pass $(2) $$(grep '^FIGURE' $(1) | tr '\n' ' ')"; \
 fi
