@@ -95,7 +95,10 @@
       "+test=registers",
       "+test=mbist",
       "+test=mbist_traffic",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=reg_reset_values",
+      "+test=mbist_reset_pending",
+      "+test=mbist_reset_run"
     ]
   },
   "spec": "doc/interface.rst",
