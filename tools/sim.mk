@@ -71,3 +71,54 @@ bench-4state:
 		+period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	status=$$?; \
 	{ $(call bench_verdict,$$log,4state); } && [ $$status -eq 0 ]
+
+# Variant builds of the bench, each for runs of its own
+# The jitter build takes a synchronizer model whose bits pass one cycle late
+# at random, in place of rtl/tfe_sync.sv. Each lanes build compiles a copy of
+# the package with LANES set to 2 or 4, values that are never committed.
+JITTER_DIR := build/bench-jitter
+JITTER_RTL := rtl/tfe_pkg.sv $(filter-out rtl/tfe_pkg.sv rtl/tfe_sync.sv,$(sort $(wildcard rtl/*.sv))) \
+	tb/variants/tfe_sync_jitter.sv
+JITTER_RUNS := test=mbist_status
+
+LANES_COUNTS := 2 4
+LANES_RUNS := test=probe_spacing
+
+VARIANT_BINARIES := $(JITTER_DIR)/obj/Vtfe_tb $(foreach lanes,$(LANES_COUNTS),build/bench-lanes$(lanes)/obj/Vtfe_tb)
+VARIANT_ENTRIES := $(foreach run,$(JITTER_RUNS),$(JITTER_DIR):$(run)) \
+	$(foreach lanes,$(LANES_COUNTS),$(foreach run,$(LANES_RUNS),build/bench-lanes$(lanes):$(run)))
+
+.PHONY: bench-variants
+.PRECIOUS: build/bench-lanes%/tfe_pkg.sv
+
+build/bench-lanes%/tfe_pkg.sv: rtl/tfe_pkg.sv
+	@mkdir -p $(@D)
+	@sed -E 's/(localparam int LANES = )[0-9]+;/\1$*;/' $< > $@.new
+	@[ "$$(grep -c 'localparam int LANES = $*;' $@.new)" = 1 ] || \
+		{ echo "no LANES parameter to set in $<"; rm -f $@.new; false; }
+	@mv $@.new $@
+
+$(JITTER_DIR)/obj/Vtfe_tb: $(JITTER_RTL) $(BENCH_TB)
+	@mkdir -p $(@D)
+	@echo "Building the bench in $(@D)"
+	@$(SIM_VERILATE) --binary --timing -j $(BENCH_THREADS) -Wno-fatal $(BENCH_DEFINES) \
+		--top-module tfe_tb --Mdir $(@D) $(JITTER_RTL) $(BENCH_KIT) $(BENCH_TB) \
+		> $(@D)/../build.log 2>&1 || { grep -E '%Error' $(@D)/../build.log | head -20; false; }
+
+build/bench-lanes%/obj/Vtfe_tb: build/bench-lanes%/tfe_pkg.sv $(filter-out rtl/tfe_pkg.sv,$(BENCH_RTL)) $(BENCH_TB)
+	@mkdir -p $(@D)
+	@echo "Building the bench in $(@D)"
+	@$(SIM_VERILATE) --binary --timing -j $(BENCH_THREADS) -Wno-fatal $(BENCH_DEFINES) \
+		--top-module tfe_tb --Mdir $(@D) $< $(filter-out rtl/tfe_pkg.sv,$(BENCH_RTL)) $(BENCH_KIT) $(BENCH_TB) \
+		> $(@D)/../build.log 2>&1 || { grep -E '%Error' $(@D)/../build.log | head -20; false; }
+
+bench-variants: $(VARIANT_BINARIES)
+	@failed=0; \
+	for entry in $(VARIANT_ENTRIES); do \
+	  dir=$${entry%%:*}; run=$${entry#*:}; \
+	  name=$${run#test=}; name=$${name//,/_}; name=$${name//=/}; \
+	  mkdir -p $$dir/logs; log=$$dir/logs/$$name.log; \
+	  timeout $(BENCH_SECONDS) $$dir/obj/Vtfe_tb +$${run//,/ +} +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  { $(call bench_verdict,$$log,$${dir#build/} $$name); } || failed=1; \
+	done; \
+	exit $$failed
