@@ -65,6 +65,7 @@ start mutants signoff_partial build/ci/mutants signoff/tfe.toml --only mutants
 start signoff-pipe signoff_partial build/ci/signoff-pipe signoff/tfe_pipe.toml --only lock,design,bench
 start coverage make coverage
 start signoff-top signoff_partial build/ci/signoff-top signoff/tfe.toml --only lock,design,bench
+step bench-variants make bench-variants
 step synth make synth
 step place make place
 step floorplan make check-floorplan
