@@ -95,10 +95,7 @@
       "+test=registers",
       "+test=mbist",
       "+test=mbist_traffic",
-      "+test=random +seed=3",
-      "+test=reg_reset_values",
-      "+test=mbist_reset_pending",
-      "+test=mbist_reset_run"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
