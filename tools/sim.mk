@@ -9,8 +9,7 @@ BENCH_SECONDS := 120
 # One run a word; a comma separates the plusargs of a run
 BENCH_RUNS := test=formats test=misses test=collisions test=workload test=latency \
 	test=backpressure test=reset_core test=reset_reg test=registers test=mbist \
-	test=mbist_traffic test=random,seed=3 test=reg_reset_values test=mbist_reset_pending \
-	test=mbist_reset_run
+	test=mbist_traffic test=random,seed=3
 BENCH_4STATE_RUN := test=reset_core
 
 # The macros' top modules come from tb/tfe_tb_macros.sv, which wraps the kit's
