@@ -83,6 +83,8 @@ module tfe_data_stage
   probe_t     head_probe;
   logic       issue;
   logic       bypass;
+  logic       direct_read;
+  logic       direct_taken;
   logic       speculation_taken;
 
   tfe_probe_queue u_probe_queue (
@@ -94,7 +96,7 @@ module tfe_data_stage
     .push_odd_hit    (push_odd_hit),
     .push_even_banks (push_even_banks),
     .push_odd_banks  (push_odd_banks),
-    .push_keep       (!speculation_taken && !bypass),
+    .push_keep       (!speculation_taken && !bypass && !direct_taken),
     .queue_ready     (queue_ready),
     .pop             (issue),
     .head_valid      (head_valid),
@@ -179,6 +181,7 @@ module tfe_data_stage
   logic       fills_ready;
   logic       lanes_ready;
   logic       speculation_lanes_ready;
+  logic       direct_lanes_ready;
   logic [3:0] head_arrivals;
 
   assign head_even_miss = head_even_valid && !head_even_hit;
@@ -193,6 +196,7 @@ module tfe_data_stage
   if (LANES >= 8) begin : g_full_lanes
     assign lanes_ready = 1'b1;
     assign speculation_lanes_ready = 1'b1;
+    assign direct_lanes_ready = 1'b1;
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic [15:0] unused_counts;
@@ -209,6 +213,7 @@ module tfe_data_stage
     assign after_issue = backlog(after_access, issue_valid ? issue_arrivals : 4'd0);
     assign lanes_ready = (after_issue <= LANES[3:0]);
     assign speculation_lanes_ready = (after_line <= LANES[3:0]);
+    assign direct_lanes_ready = (after_access <= LANES[3:0]);
   end
 
   assign issue = head_valid && fills_ready && (!head_first || (credit_ready && lanes_ready));
@@ -260,7 +265,8 @@ module tfe_data_stage
     end
   end
 
-  // Bank pins: the issued beat, else a speculative read of the beat ahead
+  // Bank pins: the issued beat, else a direct read of the pushed beat, else a
+  // speculative read of the beat ahead
   // A beat read ahead while the queue holds a beat is never taken, because
   // the queue's head or its issue still occupies the next cycle, so no
   // speculative read is made then.
@@ -288,17 +294,19 @@ module tfe_data_stage
     assign odd_reuse[b] = odd_held_valid[b] && (odd_held_index[b] == issue_odd_index) && !issue_odd_write;
   end
 
-  assign speculate = ahead_valid && !head_valid;
+  assign speculate = ahead_valid && !head_valid && !direct_read;
   assign even_enable = bist_mode ? 2'b00
                      : issue_valid ? (issue_even_banks & ~even_reuse)
+                     : direct_read ? (push_beat.even_valid ? push_even_banks : 2'b00)
                      : ((speculate && ahead_even_valid) ? ahead_even_banks : 2'b00);
   assign even_write = issue_even_write;
-  assign even_address = issue_valid ? issue_even_index : ahead_even_index;
+  assign even_address = issue_valid ? issue_even_index : direct_read ? push_beat.even_index : ahead_even_index;
   assign odd_enable = bist_mode ? 2'b00
                     : issue_valid ? (issue_odd_banks & ~odd_reuse)
+                    : direct_read ? (push_beat.odd_valid ? push_odd_banks : 2'b00)
                     : ((speculate && ahead_odd_valid) ? ahead_odd_banks : 2'b00);
   assign odd_write = issue_odd_write;
-  assign odd_address = issue_valid ? issue_odd_index : ahead_odd_index;
+  assign odd_address = issue_valid ? issue_odd_index : direct_read ? push_beat.odd_index : ahead_odd_index;
   assign odd_fill = issue_odd_second ? fill_second : fill_first;
 
   logic [63:0] even_bank0_data;
@@ -439,7 +447,7 @@ module tfe_data_stage
     if (!rst_n) begin
       access_valid <= 1'b0;
     end else begin
-      access_valid <= issue_valid;
+      access_valid <= issue_valid || direct_taken;
     end
   end
 
@@ -452,6 +460,14 @@ module tfe_data_stage
       access_odd_miss <= issue_odd_write;
       access_probe <= issue_probe;
       access_arrivals <= issue_arrivals;
+    end else if (direct_taken) begin
+      access_first <= push_beat.first;
+      access_last <= push_beat.last;
+      access_number <= push_beat.number;
+      access_even_miss <= 1'b0;
+      access_odd_miss <= 1'b0;
+      access_probe <= push_beat.probe;
+      access_arrivals <= arrivals(push_beat.probe.texel, push_beat.number);
     end
     if (issue_even_write) begin
       access_even_fill <= fill_first;
@@ -476,15 +492,28 @@ module tfe_data_stage
                           && !head_valid && !issue_valid
                           && (!push_beat.first || (credit_ready && speculation_lanes_ready));
 
-  // Issue a hit from the push when the queue is empty and speculation fails
+  // Take a hit past the queue when speculation fails
   // With fewer than eight lanes a first beat can fail speculation because the
-  // lanes still hold the previous probe. Through the queue it would reach the
-  // gather a cycle after the lanes run out, and issued in its push cycle it
-  // reaches the gather in that cycle. The probe's later beats follow it.
+  // lanes still hold the previous probe, and through the queue it would reach
+  // the gather after they run out. If the lanes are free for it two cycles
+  // after its push, the banks are read for the pushed beat in the push cycle
+  // and a hit goes on to the access stage. That read replaces the speculative
+  // read of the beat ahead, and it can't wait for the hit, which is known late
+  // in the cycle, so a miss leaves its data unused. Otherwise a hit loads the
+  // issue stage in its push cycle. The probe's later beats follow it.
   if (LANES >= 8) begin : g_no_bypass
     assign bypass = 1'b0;
+    assign direct_read = 1'b0;
+    assign direct_taken = 1'b0;
   end else begin : g_bypass
-    assign bypass = push_valid && push_all_hit && !head_valid && !speculation_taken
+    logic speculation_fits;
+
+    assign speculation_fits = speculation_valid && speculation_match
+                           && (!push_beat.first || (credit_ready && speculation_lanes_ready));
+    assign direct_read = push_valid && !head_valid && !issue_valid && !bist_mode && !speculation_fits
+                      && (!push_beat.first || (credit_ready && direct_lanes_ready));
+    assign direct_taken = direct_read && push_all_hit;
+    assign bypass = push_valid && push_all_hit && !head_valid && !speculation_taken && !direct_taken
                  && (!push_beat.first || (credit_ready && lanes_ready));
   end
 
@@ -547,7 +576,7 @@ module tfe_data_stage
   // Credits
   logic probe_started;
 
-  assign probe_started = (issue && head_first) || ((speculation_taken || bypass) && push_beat.first);
+  assign probe_started = (issue && head_first) || ((speculation_taken || bypass || direct_taken) && push_beat.first);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
