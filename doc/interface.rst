@@ -665,7 +665,8 @@ from the third edge): ``reqP_ready``, ``texP_valid``, ``l2_miss_valid``
 and ``l2_fill_ready`` are low. Probes in flight are lost. The register port
 keeps answering, with the counters' last copy, and ``STATUS`` bit 1 is set. An
 MBIST run in progress is abandoned, with ``done`` low, and a request still
-pending starts after the release. After ``rst_n`` rises the core leaves reset
+pending starts after the release. A run that ``MBIST_CTRL`` has not yet shown
+as running is still pending. After ``rst_n`` rises the core leaves reset
 three edges later (two synchronizer stages and one distribution register) and
 then clears every tag in 256 cycles, during which
 ``reqP_ready`` stays low. ``reqP_ready`` rises at the 261st ``clk`` edge after

@@ -56,6 +56,50 @@ counters' upper bits only on a carry)
    The breakdown showed the 512 slot-state bits at 2.6 mW and the 384 counter
    bits at 2.0 mW, all clocked in every cycle.
 
+Changes after freeze for the RTL repairs
+----------------------------------------
+
+Five faults of the RTL against the interface guide and the SRAM datasheets
+were mended together, each with a test of the project's testbench that fails
+on release 1.1's RTL (record RTL repairs after release 1.1).
+
+``5369581`` (Keep the macros idle around BIST_EN when rst_n abandons an MBIST
+run) and ``7f62acf`` (Gate the tag clear's writes with rst_n)
+   rst_n during a March run dropped ``A_BIST_EN`` in the cycle after an
+   access, and the tag caches wrote their macro in every cycle of the reset.
+   ``A_BIST_EN`` and the BIST clock enable now clear at the first edge after
+   the reset, which has no access, and the tag clear writes only once rst_n
+   is high, still from the first edge after the release.
+
+``ab02045`` (Issue a hit straight from the push when the probe queue is empty
+and fewer than eight lanes are built)
+   With two lanes a two-beat probe whose first beat met an empty probe queue
+   left one cycle late. The bypass is built only when ``LANES`` is under 8, so
+   the released configuration is unchanged.
+
+``15af45b`` (Read the banks for a pushed hit in its push cycle when the
+lanes are free two cycles later)
+   With four lanes the same cause still cost a cycle, because the issue
+   stage's path reaches the gather three cycles after the push. This path
+   takes two, and is also built only when ``LANES`` is under 8.
+
+``39a8a23`` (Take the core's status into the register clock as one sampled
+state)
+   ``MBIST_CTRL`` was built from three bits synchronized one by one, so a
+   read at a run's end could return 0, 1, 5 or 6 for one cycle. The five
+   status bits are now taken once two successive samples agree.
+
+``2d77f43`` (Answer the first register access after reg_rst_n with the core's
+values)
+   reg_rst_n reset the status synchronizers and the counters' copy, so the
+   first read after it returned 0. The acknowledge now waits until the status
+   has been sampled and the copy refilled.
+
+``d9c864a`` (Hold an MBIST request until the run is seen running)
+   rst_n after the core had taken a request, but before the run started,
+   lost the request, and done never set. The register side now holds the
+   request until the run is seen running.
+
 Area and utilization at freeze
 ------------------------------
 
