@@ -14,8 +14,9 @@ four times around the top level `tfe`, with 28 SRAM macros in all.
 
 ## Results
 
-`main` is release 1.1, commit `ebd6c04`, with later commits that change only
-the documents and the records. Each figure of release 1.1 comes from the run
+Release 1.1 is commit `ebd6c04`. `main` holds it with seven RTL repairs
+since, which are laid out and have passed the working sign-off but are not
+released (see Status). Each figure of release 1.1 comes from the run
 that its row names: "Release 1.1 run" is the release record in `runs/`
 (`make signoff` from a fresh clone of `ebd6c04`, with `build/` linked to an
 empty folder), and "Working sign-off" is the record Working sign-off of
@@ -84,9 +85,11 @@ draw is at its bar, 26 of 30; and the equivalence check gave no answer
 within 900 s for a planted AND2 swapped for an OR2 behind the gather stage,
 which the tools folder's README lists.
 
-The RTL was frozen at commit `9703bd9`. Three changes after freeze, all for
-release 1.1's power, change `rtl/` since: `49704a6`, `5bf9313` and
-`42d5737` (record RTL freeze, which gives the reason of each).
+The RTL was frozen at commit `9703bd9`. Three changes after freeze cut
+release 1.1's power (`49704a6`, `5bf9313` and `42d5737`), and seven more
+after release 1.1 mend faults against the interface guide and the SRAM
+datasheets (`5369581`, `7f62acf`, `ab02045`, `15af45b`, `39a8a23`, `2d77f43`
+and `d9c864a`). The record RTL freeze gives the reason of each.
 
 ## Building, testing, signing off and the hand-off
 
@@ -94,8 +97,8 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the sign-off command's lock, design and testbench checks at both
-levels, its mutation check, synthesis, the layout flow at full size at both
+It runs the testbench's variant builds, the sign-off command's lock, design
+and testbench checks at both levels, its mutation check, synthesis, the layout flow at full size at both
 levels as far as it goes, the early sign-off of each level on the DEF that
 it placed, the floorplan check and its planted faults, the stop of the top's
 floorplan on a drop over its budget, the netlist checks,
@@ -134,6 +137,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make bench` | Builds the testbench and runs its twelve runs |
+| `make bench-variants` | Builds the testbench with a synchronizer model whose bits take one or two cycles at random, and with two and four decode lanes, and runs the tests that need them |
 | `make model` | Runs the two protocol models (needs the `rumur` package; not in CI) |
 | `make synth` | Synthesizes both levels into `build/synth/` |
 | `make place`, `make final-pipe final-top` | Layout of both levels, to placement or to GDS, into `build/tfe_pipe/` and `build/tfe/` |
