@@ -368,6 +368,25 @@ each run's record.
      - 0
      - 62.0%, strip 60.9%
      - Release 1.1 run
+   * - partition
+     - RTL repairs, working sign-off (SIGNOFF PASS)
+     - +0.163
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 62.1%
+     - RTL repairs after release 1.1
+   * - top
+     - RTL repairs, working sign-off (SIGNOFF FAIL: one macro clock pin's
+       slew); flat skew with derates 0.674 ns, flat hold -0.020 ns
+     - +0.122 (sign-off), +0.114 (flat)
+     - 0
+     - +0.041 (sign-off), -0.020 (flat)
+     - 0
+     - 0
+     - strip 60.7%
+     - RTL repairs after release 1.1
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first
