@@ -100,11 +100,31 @@ endef
 
 # Clock trees with setup and hold repair, global route with antenna repair
 # and fill, detailed route, the routed tree evened out, the ECO on the routed
-# database, and the final database
+# database with sign-off's parasitics of it, and the final database
 $(eval $(call top_stage,clock,place,clock))
 $(eval $(call top_stage,global_route,clock,global_route))
 $(eval $(call top_stage,route,global_route,route))
-$(eval $(call top_stage,eco,even,eco))
+
+# Sign-off's parasitics of the evened layout, on which the ECO judges the
+# strip's clock tree and the outputs' hold
+TOP_EVEN_SIGNOFF := $(TOP)/even/signoff
+$(TOP)/even/parasitics.stamp: $(TOP)/even/tfe.def FORCE
+	$(call write_stamp,$(TOP)/even/tfe.def signoff/tfe.toml signoff/tfe.limits.toml $(PIPE)/abstract/tfe_pipe.lef,parasitics)
+
+$(TOP_EVEN_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_EVEN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef &: $(TOP)/even/parasitics.stamp
+	@echo "layout: sign-off's parasitics of $(TOP)/even/tfe.def"
+	@signoff run signoff/tfe.toml -D layout=even --only parasitics -j $(THREADS) --out $(TOP_EVEN_SIGNOFF) \
+	  > $(TOP)/even/signoff.log 2>&1 || { tail -n 20 $(TOP)/even/signoff.log; exit 1; }
+	@tail -n 2 $(TOP)/even/signoff.log
+
+# The ECO on the routed database, which reads them
+TOP_ECO_PARASITICS := $(TOP_EVEN_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_EVEN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+$(TOP)/eco/stamp: $(TOP)/even/tfe.odb $(TOP_ECO_PARASITICS) $(PIPE)/abstract/tfe_pipe_slow.lib $(PIPE)/abstract/tfe_pipe_fast.lib FORCE
+	$(call write_stamp,$(TOP)/even/tfe.odb $(TOP_ECO_PARASITICS) $(TOP_TREE_INPUTS) flow/tfe/eco.tcl,$(TOP_ALL_MODES) fast)
+
+$(TOP)/eco/tfe.odb $(TOP)/eco/tfe.def &: $(TOP)/eco/stamp
+	$(call run_stage,flow/tfe/eco.tcl,$(TOP_TREE_TIMING) $(TOP_VIEWS) SIGNOFF_PARASITICS=$(TOP_EVEN_SIGNOFF)/parasitics STAGE_INPUT=$(TOP)/even/tfe.odb STAGE_OUTPUT=$(TOP)/eco/tfe)
+	@grep -h '^tree:\|^eco:\|^skew:' $(TOP)/eco/tfe.log || true
 
 # The routed tree is evened with the slow corner alone, ahead of the ECO
 $(TOP)/even/stamp: $(TOP)/route/tfe.odb $(PIPE)/abstract/tfe_pipe_slow.lib FORCE

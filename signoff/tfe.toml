@@ -1,10 +1,15 @@
 include = "signoff/tfe.limits.toml"
 design = "design.json"
 
+# The layout stage whose database is judged: the final one, unless the flow
+# asks for the parasitics of an earlier stage (-D layout=even)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/tfe/synth.v"
-def = "build/tfe/final/tfe.def"
-gds = "build/tfe/final/tfe.gds"
+def = "build/tfe/$layout/tfe.def"
+gds = "build/tfe/$layout/tfe.gds"
 
 # Fill buffer macros, and the pipes' tag and bank macros inside the hardened block
 [[macro]]

@@ -7,6 +7,7 @@ source $::env(ROUTER_STEPS)
 source [file join [file dirname [info script]] .. lib report.tcl]
 source [file join [file dirname [info script]] .. lib top_clock.tcl]
 source [file join [file dirname [info script]] .. lib cap_limits.tcl]
+source [file join [file dirname [info script]] .. lib clock_skew.tcl]
 
 set report_dir [file dirname $::env(STAGE_OUTPUT)]
 file mkdir $report_dir
@@ -41,6 +42,55 @@ tighten_cap_limits 0.12
 # 0.4 ns slower than the flow had timed it. The limit is set in this session
 # only and is not written out.
 set_max_transition 1.0 [current_design]
+
+# Even out the strip's clock tree and pad the outputs' hold on sign-off's
+# own parasitics of the evened layout
+# Flat timing judges the tree's spread with derates, the latest arrival less
+# the earliest early one, against 0.6 ns, and the flow's extraction reads the
+# long clock wires too fast to judge it (see flow/lib/clock_skew.tcl). The
+# spread is brought to 0.55 ns at the slow corner in the strip, which holds
+# the earliest and the latest sinks of the design: on the working sign-off of
+# the RTL repairs the partitions' registers arrived at 2.95 to 3.12 ns and the
+# strip's at 2.82 to 3.23 ns. The new cells alone are placed, and only the
+# touched nets are routed again.
+set skew_scene [lindex $::env(MODES) 0]_slow
+read_signoff_parasitics $::env(SIGNOFF_PARASITICS)
+report_strip_skew $skew_scene "before the clock edits"
+set placed [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] 1
+  }
+}
+remove_fillers
+global_route -start_incremental
+set touched [join_far_macro_clock_pins 400]
+lappend touched {*}[delay_early_clock_leaves $skew_scene 0.55 sg13g2_buf_8 3]
+lappend touched {*}[pad_output_hold 0.2 1.0 sg13g2_dlygate4sd1_1]
+report_strip_skew $skew_scene "after the clock edits, on unrouted new wires"
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach name [lsort -unique $touched] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/drc_skew.rpt -droute_time_limit 1200 -verbose 1
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+puts "skew: [llength [lsort -unique $touched]] nets routed again"
 
 # Count the router's markers and the ends that miss on the extracted wires
 proc count_markers {file} {
