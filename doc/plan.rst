@@ -164,7 +164,16 @@ Before the tree is built, the strip's clock gates with the same clock,
 enable and test enable share their registers out by place, so that no gate
 drives registers far apart. The tree is built of buffers alone, and once the
 top is routed it is evened out on the extracted wires at the slow corner,
-ahead of the ECO (record Top clock skew for release 1.1).
+ahead of the ECO (record Top clock skew for release 1.1). The flow's
+extraction gives long clock wires too little resistance to judge the spread,
+so the ECO reads sign-off's own parasitics of the evened layout and judges
+the tree on them. A buffer goes on each strip leaf net whose early arrival
+lies more than 0.55 ns before the latest arrival. A macro clock pin that the
+builder left on a long net of its own moves to its twin pin's net. Each
+``clk`` output with under 0.2 ns of hold gets a delay cell, because flat
+timing measures port budgets from a later mean arrival than the top's own
+timing does (record RTL repairs after release 1.1, section ECO on the
+routed top).
 ``reg_clk`` has a tree of its own for the register block, and the same
 limits hold for it, measured flat at its registers.
 

@@ -180,9 +180,101 @@ The project's checks on this run:
 
 In release 1.1 the strip's ``clk`` sinks arrived at 2.64 to 2.90 ns and the
 partitions' at 2.68 to 2.89 ns; here they arrive at 2.82 to 3.23 ns and 2.95
-to 3.12 ns. The flat hold miss and the sinks that arrive last were not
-traced in this record. The three misses stand in ``signoff/pending``, and
-the figures of both runs in ``runs/signoff.csv``.
+to 3.12 ns. The next section traces the three misses. The figures of both
+runs are in ``runs/signoff.csv``.
+
+ECO on the routed top
+---------------------
+
+Trace. A copy of the flat timing session on this run's netlists and
+parasitics listed every ``clk`` sink's arrival at the slow corner in
+``func``:
+
+* Latest: macro 0's ``A_BIST_CLK`` at 3.227 ns, then 56 strip registers at
+  3.15 to 3.19 ns (``g_order_queue[3]``, the deliver stage's ``valid_1``,
+  the fill buffer's ``read_data``, the miss table's ``result_*``). They
+  hang below four buffers in series after the tree's tenth level
+  (``clkbuf_leaf_7_clk`` to ``clkbuf_leaf_168_clk``).
+* Earliest early: counter snapshot and deliver registers at 2.552 ns early
+  (2.82 ns late), behind clock gates on short branches.
+* The spread with derates, 3.227 - 2.552 = 0.674 ns, is set by the strip
+  alone. The partitions' registers lie between, at 2.95 to 3.12 ns.
+
+Macro 0's ``A_BIST_CLK`` sits on the macro's lower edge. The tree builder
+gave it a buffer of its own above macro 2, so its wire ran 1,544 um round
+the macro rows. ``B_BIST_CLK``, 26 um away on the same edge, has a 19 um
+wire. That long wire is both the slew miss and the latest sink.
+
+The flat hold miss is the path from ``u_strip.u_counters.counter_high[256]``
+to ``scan_out[32]``, -0.020 ns at the fast corner. Flat timing measures the
+port budget from the mean arrival of all registers, partitions included,
+and takes as reference a partition register at 1.30 ns. The top's own
+timing takes a strip register at 1.20 ns, and its shared clock path
+removes 0.07 ns more pessimism. There the same path reads +0.127 ns on
+sign-off's parasitics.
+
+Why the flow did not see it. Read with the flow's extraction, the same
+layout gave the latest strip register 2.92 ns, macro 0's ``A_BIST_CLK``
+3.04 ns and the earliest register 2.49 ns early (2.75 ns late): a spread
+with derates of 0.56 ns. With sign-off's SPEF read into the same session,
+the flow's timer gave sign-off's figures exactly (3.19 ns and 2.82 ns at
+those registers). On four clock nets, wire capacitance agrees within 12%.
+Resistance does not: the 0.22 pF net ``clknet_5_1_0_clk`` has 523 ohm in
+the flow's extraction and 2,490 ohm in sign-off's, so the flow read its
+wire delays as 0.01 to 0.02 ns where sign-off reads 0.04 to 0.08 ns. The
+kit's and the platform's rules files gave the same resistance, with and
+without merged vias.
+
+Mend (commit ``e8b3e6b``). The top's ECO stage now first reads sign-off's
+own parasitics of the evened layout. ``signoff run signoff/tfe.toml -D
+layout=even --only parasitics`` writes them in about 2 min. The stage then:
+
+* moves a macro clock pin whose net has no other load and runs more than
+  400 um onto its twin pin's net, if that net is under 400 um, and takes
+  the idle buffer out. This applied to macro 0's ``A_BIST_CLK`` only;
+* puts an ``sg13g2_buf_8`` on the driver of each strip leaf net whose
+  earliest early arrival lies more than 0.55 ns before the latest arrival.
+  This took 41 nets in one round;
+* puts an ``sg13g2_dlygate4sd1_1`` ahead of the port buffer of each ``clk``
+  output whose hold slack is under 0.2 ns and whose setup slack is over
+  1 ns. This took 11 outputs: ``scan_out[32]`` to ``scan_out[37]``,
+  ``l2_fill_ready`` and four ``l2_miss_addr`` bits.
+
+Only the new cells are legalized, and only the touched nets are routed
+again. The stage's setup and hold repair then runs as before, on the
+flow's extraction. The stage read the strip's spread with derates as
+0.670 ns before the edits and 0.550 ns after them, on unrouted new wires.
+It ended with 0 router markers, setup +0.237 ns and hold +0.011 ns past its
+margin. ``make final-top`` rebuilt the same final DEF byte for byte.
+
+Checks on the new layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/tfe.toml --only slack,electrical,clocks``
+     - slack passed 72 of 72 items: setup +0.119 ns, hold +0.038 ns.
+       clocks passed 24 of 24. electrical found no pin over its limit;
+       its only two failures were the two pending rows, which no longer
+       matched anything
+   * - ``make flat-timing`` on that run's netlist and parasitics, with the
+       partition's from the working sign-off (unchanged)
+     - passed in every mode: ``clk`` insertion 3.19 ns, skew 0.30 ns,
+       0.57 ns with derates; setup +0.111 ns; hold +0.261 ns at the slow
+       corner and +0.038 ns at the fast one (1.42 ns insertion, 0.36 ns
+       with derates); ``reg_clk`` unchanged
+   * - ``make netlist-checks``
+     - passed: 40 chains, 56,561 flops, longest 1,537; reset and flat MBIST
+       as before
+   * - ``make equivalence-top``
+     - passed, 3,690 of 3,690 points
+   * - ``make utilization``
+     - strip 60.8%
+
+The four rows of ``signoff/pending`` are removed.
 
 Not run
 -------

@@ -387,6 +387,16 @@ each run's record.
      - 0
      - strip 60.7%
      - RTL repairs after release 1.1
+   * - top
+     - ECO on sign-off's parasitics, ``--only slack,electrical,clocks``
+       (passed) and flat timing (passed: skew 0.57 ns with derates)
+     - +0.119 (sign-off), +0.111 (flat)
+     - 0
+     - +0.038 (sign-off), +0.038 (flat)
+     - 0
+     - 0
+     - strip 60.8%
+     - RTL repairs after release 1.1
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first
