@@ -629,7 +629,8 @@ the counters through muxes over their entries only). Three changes after
 freeze cut release 1.1's power: ``49704a6``, ``5bf9313`` and ``42d5737``.
 Seven more mend faults against the interface guide and the SRAM datasheets
 after release 1.1: ``5369581``, ``7f62acf``, ``ab02045``, ``15af45b``, ``39a8a23``,
-``2d77f43`` and ``d9c864a``. The runs that decided the freeze, and the reason
-of every RTL change after it, are in the record RTL freeze in ``runs/``. A later RTL change needs
+``2d77f43`` and ``d9c864a``, all part of release 1.2. The runs that decided
+the freeze, and the reason of every RTL change after it, are in the record
+RTL freeze in ``runs/``. A later RTL change needs
 a reason from a sign-off report, a review or a failing test, and the record
 of the run that shows it.

@@ -276,11 +276,10 @@ Checks on the new layout:
 
 The four rows of ``signoff/pending`` are removed.
 
-Not run
+Release
 -------
 
-* The release run under the release bars, and ``make handoff``.
-* The new tests in the sign-off's bench, gate-level and mutation checks.
-  CI on a clean clone of ``3a4e3b2`` ran the sign-off's ``lock``, ``design``
-  and ``bench`` checks and its mutation check with them, and passed all 24
-  steps.
+Release 1.2 is commit ``58e00a4``, which holds these repairs and the ECO
+above. Its release run from a fresh clone signed off both levels under the
+release bars with every project check passed, and ran the new tests in the
+sign-off's bench, gate-level and mutation checks (record Release 1.2 run).

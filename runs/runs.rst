@@ -397,6 +397,25 @@ each run's record.
      - 0
      - strip 60.8%
      - RTL repairs after release 1.1
+   * - partition
+     - Release 1.2 run (SIGNOFF PASS, release bars)
+     - +0.163
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 62.1%
+     - Release 1.2 run
+   * - top
+     - Release 1.2 run (SIGNOFF PASS, release bars); flat skew 0.57 ns with
+       derates
+     - +0.119 (sign-off), +0.111 (flat)
+     - 0
+     - +0.038 (sign-off), +0.038 (flat)
+     - 0
+     - 0
+     - strip 60.8%
+     - Release 1.2 run
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first
