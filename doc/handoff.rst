@@ -126,8 +126,10 @@ nominal only, so the kit's rules do not differ by corner and the three files
 of a level hold the same values. Each corner is still extracted in a session
 of its own, and the rules of each corner are set in ``flow/handoff.mk``, so
 that a kit with corner rules needs no other change. Note that sign-off's own
-parasitics are not nominal. Its slow-corner SPEF scales every capacitance by
-1.12 and its fast-corner SPEF by 0.88.
+parasitics differ. Its slow-corner SPEF scales every capacitance by 1.12 and
+its fast-corner SPEF by 0.88, and its extraction gives long wires two to
+five times the resistance of these files (record RTL repairs after release
+1.1, section ECO on the routed top).
 
 Constraints
 ~~~~~~~~~~~
@@ -296,16 +298,11 @@ For each clock, insertion delay is the latest arrival. Skew is the spread of
 the latest arrivals, and the spread from the earliest early arrival is the
 skew with derates. Each session prints one line with the slack and the
 figures of ``clk``, and one line with the figures of ``reg_clk``, which
-``build/flat/summary.txt`` collects. On the hand-off of the release run
-(Release 1.0 run) the slow corner's ``func`` session printed the first of
-these lines::
+``build/flat/summary.txt`` collects. On the hand-off of release 1.2
+(Release 1.2 run) the slow corner's ``func`` session printed these lines::
 
-  flat: func slow setup 0.236 ns (0 failing) hold 0.114 ns (0 failing) insertion 2.68 ns skew 0.40 ns (0.61 ns with derates)
-
-The line of ``reg_clk`` has the same form and names the clock, for example
-``flat: func slow reg_clk insertion 0.73 ns skew 0.05 ns (0.11 ns with
-derates)`` on release 1.0's sign-off outputs (Flat timing of both clocks on
-release 1.0's outputs).
+  flat: func slow setup 0.237 ns (0 failing) hold 0.261 ns (0 failing) insertion 3.02 ns skew 0.27 ns (0.53 ns with derates)
+  flat: func slow reg_clk insertion 0.64 ns skew 0.04 ns (0.10 ns with derates)
 
 A line that begins ``flat: MODE CORNER tree:`` gives the range of arrivals of
 ``clk`` in the strip and in each partition, and one that begins ``flat: MODE
@@ -319,11 +316,9 @@ insertion exceeds 5.1 ns or its skew or skew with derates exceeds 0.6 ns (the
 specification's limits, set in ``flow/handoff.mk`` because the sign-off
 limits file has no key for them). The same limits hold for ``clk`` and
 ``reg_clk``. A failure of ``reg_clk`` names the clock, as in ``flat: func
-slow FAIL reg_clk skew: ...``. Note that the skew with derates of ``clk``
-fails on the hand-off of release 1.0, at 0.613 ns in every mode at the slow
-corner, and passes on release 1.0's sign-off outputs at 0.599 ns (Flat timing
-of both clocks on release 1.0's outputs). The check also fails when it can't
-judge:
+slow FAIL reg_clk skew: ...``. Note that the hand-off's files read the tree faster than sign-off's: on
+release 1.2 the skew with derates of ``clk`` is 0.53 ns on the hand-off and
+0.57 ns on sign-off's outputs. The check also fails when it can't judge:
 
 * an input file is missing or the design does not link;
 * a read of a SPEF file annotates no driver of its own instance, or a part of
@@ -367,5 +362,6 @@ variables at its output folders, for example::
     FLAT_PIPE_SPEF_slow=build/signoff/tfe_pipe/parasitics/slow_1p08V_125C.spef \
     FLAT_PIPE_SPEF_fast=build/signoff/tfe_pipe/parasitics/fast_1p32V_m40C.spef
 
-Because sign-off's slow-corner parasitics carry 12% more capacitance than the
-nominal ones, setup slack there is lower than on the hand-off's files.
+Because sign-off's parasitics carry more capacitance at the slow corner and
+more resistance on long wires than the hand-off's files, its setup slack and
+its clock figures are worse than on the hand-off's files.

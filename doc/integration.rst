@@ -7,11 +7,10 @@ place it in the chip as a single macro from its hand-off views (Hand-off
 views, reports and flat timing). What is seen at its ports and registers is
 specified in the interface guide (Uklune-TFE interface).
 
-Unless a figure names another run, it comes from release 1.1: the project's
-checks on the output of its working sign-off (Working sign-off of release
-1.1), whose final layouts are byte for byte those of the release run
-(Release 1.1 run), in which both levels ended SIGNOFF PASS under the release
-bars.
+Unless a figure names another run, it comes from the release run of release
+1.2 (Release 1.2 run), in which both levels ended SIGNOFF PASS under the
+release bars, and from the hand-off that was then built from the same
+checkout.
 
 Outline
 -------
@@ -157,9 +156,9 @@ VSS, VDD, VSS and VDD from west to east, and south the reverse. At each
 position the north tap lies just west of it and the south tap just east of
 it. A tap is seven pin rectangles of 19 x 10 um on a 30 um pitch at the die
 edge, on the ends of seven of the eight straps of one TopMetal2 group that
-runs the full die height. The pad ring
-fixes the taps, and their positions do not change when the grid inside
-``tfe`` does. Connect the ring to every rectangle of every tap.
+runs the full die height. The pad ring fixes the taps, and their positions
+do not change when the grid inside ``tfe`` does. Connect the ring to every
+rectangle of every tap.
 
 .. list-table:: Taps
    :header-rows: 1
@@ -210,9 +209,9 @@ Current at the taps
 
 The specification measures the supply at 1.25 times the power of the
 sustained run, in which every pipe runs at the full BC1 trilinear rate and
-the fill port is busy in every cycle. The sign-off power is 245.13 mW at the
+the fill port is busy in every cycle. The sign-off power is 245.16 mW at the
 slow corner (1.08 V, 125 C), from the activity of the testbench's workload
-run, with each partition counted at the 50.95 mW of its own run. The workload
+run, with each partition counted at the 50.97 mW of its own run. The workload
 spends 2,700 of its 3,483 cycles at full rate and the rest in reset, the tag
 clear and the drain, so charging its whole energy to the busy cycles bounds
 the sustained run's power at 1.290 times the sign-off power. The taps must
@@ -223,9 +222,9 @@ ones that ``make power-checks LEVEL=tfe`` prints for that run's output.
 Current does not divide evenly between the taps. Each tap's share below is
 the sum of the currents that the sign-off drop solver found in the segments
 that leave that tap's rectangles, as ``make power-checks LEVEL=tfe`` prints
-it and the hand-off's drop report lists it. The solver holds every rectangle of a net at
-the same ideal voltage, so a ring that lets the taps of a net differ will
-move current between them.
+it and the hand-off's drop report lists it. The solver holds every rectangle
+of a net at the same ideal voltage, so a ring that lets the taps of a net
+differ will move current between them.
 
 .. list-table:: Current per tap
    :header-rows: 1
@@ -245,33 +244,33 @@ move current between them.
      - 80.3
    * - VDD south 0.7
      - 40.0
-     - 64.5
+     - 64.6
    * - VDD north 0.9
      - 48.0
-     - 77.5
+     - 77.4
    * - VSS south 0.1
      - 34.1
      - 54.9
    * - VSS north 0.3
-     - 63.6
+     - 63.5
      - 102.5
    * - VSS south 0.5
      - 36.2
      - 58.3
    * - VSS north 0.7
-     - 63.1
-     - 101.7
+     - 63.0
+     - 101.6
    * - VSS south 0.9
-     - 30.1
-     - 48.6
+     - 30.2
+     - 48.7
    * - Each net, all five taps
      - 227.0
      - 366.0
 
 The rectangle that carries the most current is one of the seven of the VDD
-tap south 0.7, at x = 2,194.9 to 2,213.9 um, with 10.82 mA at sign-off power
+tap south 0.7, at x = 2,194.9 to 2,213.9 um, with 10.83 mA at sign-off power
 and 17.5 mA at 1.25 times sustained power, and for VSS one of the tap north
-0.7, at x = 1,829.9 to 1,848.9 um, with 14.69 mA and 23.7 mA.
+0.7, at x = 1,829.9 to 1,848.9 um, with 14.68 mA and 23.7 mA.
 
 Size each connection for its own tap's figure, 102.5 mA at the worst VSS tap
 and 80.3 mA at the worst VDD tap, and not for the average. The shares belong
@@ -281,18 +280,18 @@ between the taps of a net, but it does not move the taps.
 Drop and current density
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 1.613 times the sign-off power the static drop from the taps is 0.81% on
-VDD and 0.86% on VSS over the top's grid, and 0.15% and 0.16% inside a
+At 1.613 times the sign-off power the static drop from the taps is 0.84% on
+VDD and 0.75% on VSS over the top's grid, and 0.15% and 0.20% inside a
 partition at 1.613 times its own sign-off power. The drops of the two levels
-add, to 0.96% and 1.03% against the specification's 2% per rail. Both
+add, to 0.98% and 0.95% against the specification's 2% per rail. Both
 figures take the taps as ideal sources, so the drop in the pad ring and the
 package is the chip's own and comes on top.
 
 The current density is judged against 60% of the technology LEF's DC limit
 at the same power, and no segment of either level is over that bar. The
-worst segment of the top is a Metal1 rail at 59.4% of the bar (VSS) and
-51.0% (VDD); TopMetal2 reaches at most 9.3%. The partition's worst is 47.5%,
-on a VSS Metal1 rail. The hand-off's current
+worst segment of the top is a Metal1 rail at 61.9% of the bar (VDD), and
+the worst on VSS is a Metal1 rail at 31.0%. TopMetal2 reaches at most 9.3%.
+The partition's worst is 46.2%, on a VSS Metal1 rail. The hand-off's current
 density reports list the worst segment of every layer.
 
 Clocks
@@ -302,7 +301,7 @@ Clocks
 inside ``tfe``, which starts at its pin. The ``clk`` tree runs trunks at twice
 the least width and spacing to the four partitions' ``clk`` pins and
 balances every partition's registers against the strip's registers and the
-fill buffer's macros. The ``reg_clk`` tree serves the 452 registers of the
+fill buffer's macros. The ``reg_clk`` tree serves the 466 registers of the
 register block.
 
 .. list-table:: Clocks
@@ -319,30 +318,30 @@ register block.
      - 40 ns
      - 40 ns
    * - Pin capacitance, slow corner
-     - 45.1 fF
-     - 40.9 fF
+     - 68.2 fF
+     - 24.1 fF
    * - Mean arrival at the strip's registers, slow, typical and fast
-     - 2.62, 1.67 and 1.12 ns
-     - 0.66, 0.42 and 0.29 ns
+     - 2.84, 1.78 and 1.18 ns
+     - 0.60, 0.38 and 0.26 ns
    * - Latest arrival (insertion), flat, slow and fast
-     - 2.90 and 1.29 ns
-     - 0.70 and 0.32 ns
+     - 3.19 and 1.42 ns
+     - 0.65 and 0.29 ns
    * - Skew, flat, slow and fast
-     - 0.26 and 0.19 ns
-     - 0.04 and 0.03 ns
+     - 0.30 and 0.25 ns
+     - 0.04 and 0.02 ns
    * - Skew with the 5% derates, flat, slow and fast
-     - 0.51 and 0.29 ns
-     - 0.10 and 0.06 ns
+     - 0.57 and 0.36 ns
+     - 0.10 and 0.04 ns
 
 The pin capacitance is that of the hand-off's timing views, and the flat
 figures come from flat timing on sign-off's netlists and parasitics. The flat
 figures of ``clk`` count every register and macro clock pin of the strip and
-of the four partitions. The partitions' registers arrive at 2.68 to 2.89 ns
-at the slow corner, and the strip's at 2.64 to 2.90 ns. Those of
-``reg_clk`` count its 452 registers, all in the strip. The specification's
+of the four partitions. The partitions' registers arrive at 2.95 to 3.12 ns
+at the slow corner, and the strip's at 2.89 to 3.19 ns. Those of
+``reg_clk`` count its 466 registers, all in the strip. The specification's
 limits are 5.1 ns of insertion and 0.6 ns of skew, for each clock and for the
 skew with derates too. The mean arrivals come from sign-off's clock check,
-which also finds every port register of ``clk`` within 0.134 ns of its mean
+which also finds every port register of ``clk`` within 0.073 ns of its mean
 at the slow corner.
 
 Drive each clock pin at least as strongly as an ``sg13g2_buf_4``, the driver
@@ -354,7 +353,7 @@ partitions.
 Port budgets count from the mean arrival of the clock at ``tfe``'s
 registers and not from the clock pin. Balance the chip's tree so that the
 registers that face ``tfe``'s ports see the edge when ``tfe``'s registers do,
-2.62 ns after the ``clk`` pin at the slow corner, or take the difference out
+2.84 ns after the ``clk`` pin at the slow corner, or take the difference out
 of the budgets below.
 
 Resets and clock domains
@@ -442,7 +441,7 @@ clock's period, and ``reg_rst_n`` takes the register port's 9 ns. In
 ``test_mode`` are held by case analysis in every mode, so no mode times a
 change of either, and a capture cycle, in which ``scan_en`` falls, is not
 constrained. With these budgets the top's sign-off in the release run has
-+0.193 ns of worst setup slack at the slow corner and +0.054 ns of worst
++0.119 ns of worst setup slack at the slow corner and +0.038 ns of worst
 hold slack at the fast corner, over every mode.
 
 L2 port
@@ -493,12 +492,12 @@ one for each pipe's six macros and one for the fill buffer's four.
    bits 24 to 27 are the fill buffer's macros. A value of 0 passes.
 
 From the end of the drain to the pipes accepting requests again, a run takes
-at most 5,160 cycles (interface guide, section MBIST). The flat netlist
-bench, which reads ``MBIST_CTRL`` every 50 ``reg_clk`` cycles, saw done 5,281
-core cycles after its write (First netlist checks). After the run every tag
+at most 5,160 cycles (interface guide, section MBIST). On the hand-off's
+flat netlist the bench, which reads ``MBIST_CTRL`` every 50 ``reg_clk``
+cycles, saw done 5,281 core cycles after its write. After the run every tag
 is invalid, the fill buffer is empty and the pipes accept requests again.
 ``done`` and the fail bits stay until the next request or ``rst_n``, and a
-request while a run is pending or running is ignored. On the hand-off's flat netlist of the release run the
+request while a run is pending or running is ignored. On that netlist the
 run read ``MBIST_FAIL`` 0, every one of the 28 macros took 2,560 BIST writes
 and 2,560 BIST reads, and a stuck bit planted in pipe 2's even bank 1 read
 ``0x00008000`` (the hand-off's MBIST report).
@@ -510,7 +509,7 @@ Tie ``scan_en`` and ``test_mode`` to 0 in functional operation. Every
 flip-flop is on one of 40 scan chains, and no chain crosses a clock domain.
 The clock gates open when ``scan_en`` is high.
 
-.. list-table:: Scan chains (Release 1.0 run, the hand-off's scan shift report; release 1.1 passed the same check on its 40 chains, whose lengths were not copied)
+.. list-table:: Scan chains (the hand-off's scan shift report)
    :header-rows: 1
    :widths: 36 24 14 26
 
@@ -521,7 +520,7 @@ The clock gates open when ``scan_en`` is high.
    * - ``scan_in[8P+7:8P]``, ``scan_out[8P+7:8P]``
      - Pipe ``P``, chains ``8P`` to ``8P+7``
      - ``clk``
-     - 1,510, and 1,511 on ``8P+3`` and ``8P+7``
+     - 1,537, and 1,536 on ``8P`` and ``8P+4``
    * - ``scan_in[38:32]``, ``scan_out[38:32]``
      - Strip
      - ``clk``
@@ -529,9 +528,9 @@ The clock gates open when ``scan_en`` is high.
    * - ``scan_in[39]``, ``scan_out[39]``
      - Strip, register block
      - ``reg_clk``
-     - 452
+     - 466
 
-The chains hold 55,699 flip-flops. To shift, hold ``scan_en`` and
+The chains hold 56,561 flip-flops. To shift, hold ``scan_en`` and
 ``test_mode`` high and both resets high, and run ``clk`` and ``reg_clk`` at
 25 MHz or less. The two clocks need no alignment, and the scan shift check
 drove both from one source. That check drives ``scan_in`` and samples
@@ -548,15 +547,17 @@ reports and flat timing). Note the following before you rely on them.
 * The parasitics are the flow's extraction with the kit's nominal rules, so
   the slow, typical and fast files of a level hold the same values.
   Sign-off scales every capacitance by 1.12 at the slow corner and 0.88 at
-  the fast one. In release 1.0's release run, flat setup slack at the slow corner is
-  +0.236 ns on the hand-off's parasitics and +0.192 ns on sign-off's, and
-  flat hold slack at the fast corner +0.048 ns and +0.039 ns, so apply
-  sign-off's scaling before you count on the margin. The clock figures
-  move too: on the hand-off's parasitics the slow corner's flat insertion
-  is 2.68 ns, its skew 0.40 ns and its skew with derates 0.61 ns, against
-  2.84, 0.36 and 0.60 ns on sign-off's. Flat timing now judges the skew with
-  derates, so it fails on the hand-off's parasitics (0.613 ns against the
-  0.6 ns limit, Flat timing of both clocks on release 1.0's outputs).
+  the fast one. Its extraction also gives long clock wires two to five times
+  the resistance that the flow's gives them, with the same capacitance
+  within 12% (RTL repairs after release 1.1, section ECO on the routed top).
+  Flat timing on the hand-off's parasitics reads setup +0.237 ns, insertion
+  3.02 ns, skew 0.27 ns and 0.53 ns with derates at the slow corner, and
+  hold +0.071 ns at the fast corner, against +0.111 ns, 3.19 ns, 0.30 ns,
+  0.57 ns and +0.038 ns on sign-off's parasitics. The hand-off's parasitics
+  therefore read the clock tree and the long wires too fast. Time with
+  sign-off's parasitics (hand-off guide, section Timing sign-off's output)
+  before you count on the margin, or scale the hand-off's. Scaling the
+  capacitance alone does not make up for the lower resistance.
 * The top's timing views time the strip's own paths and take the
   partitions' arcs from the partition's views. Paths inside a partition, and
   the arrival of ``clk`` at the partitions' registers, are seen only by flat
