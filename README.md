@@ -14,92 +14,81 @@ four times around the top level `tfe`, with 28 SRAM macros in all.
 
 ## Results
 
-Release 1.1 is commit `ebd6c04`. `main` holds it with seven RTL repairs
-since, which are laid out and have passed the working sign-off but are not
-released (see Status). Each figure of release 1.1 comes from the run
-that its row names: "Release 1.1 run" is the release record in `runs/`
-(`make signoff` from a fresh clone of `ebd6c04`, with `build/` linked to an
-empty folder), and "Working sign-off" is the record Working sign-off of
-release 1.1, whose final layouts are byte for byte the release run's. Every
-figure of release 1.0 is from the record Release 1.0 run, except `reg_clk`
-(Flat timing of both clocks on release 1.0's outputs) and the protocol
-models.
+Release 1.2 is commit `58e00a4` (tag `v1.2`): release 1.1 with seven RTL
+repairs and an ECO of the top's clock tree. Every figure of release 1.2
+comes from the record Release 1.2 run (`make signoff` and `make handoff` from
+a fresh clone of `58e00a4`, with `build/` linked to an empty folder), except
+the decode lanes, which synthesis fixes, and the protocol models, which did
+not run. The figures
+of release 1.1 come from the records Release 1.1 run and Working sign-off of
+release 1.1, whose final layouts are byte for byte the same. `main` holds
+release 1.2 with one test of the testbench since (see Status).
 
-| Target | Limit | Release 1.1 | Release 1.0 | Run of the 1.1 figure |
+| Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|
-| Core clock | 150 MHz | met at both levels, slow and fast corners, every mode | met | Release 1.1 run |
-| Decode lanes `L` | 2 to 8 | 8 | 8 | First synthesis |
-| Sign-off power, workload, slow corner, top with its four partitions | at most 273 mW from 1.1 on | 245.13 mW | 321.3 mW | Release 1.1 run |
-| Sign-off power, partition | at most 57.7 mW from 1.1 on | 50.945 mW | 67.83 mW | Release 1.1 run |
-| Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 48,175 | 47,172 | Working sign-off |
-| Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 27,257 | 26,736 | Working sign-off |
-| Partition die | at most 2,850,000 um2 | 2,846,075 um2 | 2,846,075 um2 | Working sign-off |
-| Top die | at most 14,100,000 um2 | 14,010,364 um2 | 14,010,364 um2 | Working sign-off |
-| Sign-off setup and hold slack, partition | 0 ns | +0.270 / +0.045 ns | +0.232 / +0.056 ns | Release 1.1 run |
-| Sign-off setup and hold slack, top (partitions by their views) | 0 ns | +0.187 / +0.066 ns | +0.193 / +0.054 ns | Release 1.1 run |
-| Flat setup and hold slack, sign-off parasitics, every mode | 0 ns | +0.186 ns (slow) / +0.054 ns (fast) | +0.192 / +0.039 ns | Working sign-off |
-| Clock insertion, flat, slow corner | at most 5.1 ns | 2.90 ns | 2.84 ns | Working sign-off |
-| Clock skew, flat, slow corner | at most 0.6 ns, with derates too | 0.26 ns (0.51 ns with derates) | 0.36 ns (0.60 ns) | Working sign-off |
-| Register port clock `reg_clk`, flat, slow corner | at most 5.1 ns and 0.6 ns, with derates too | insertion 0.70 ns, skew 0.04 ns (0.10 ns with derates) | 0.73 ns, 0.05 ns (0.11 ns) | Working sign-off |
-| RTL line and branch coverage | 90% | 99.8% and 99.6% (partition), 99.9% and 99.3% (top) | 99.8% and 99.5%, 99.8% and 99.3% | Working sign-off |
-| Utilization, partition's core | 62% (60% to 64%) | 62.0% | 61.5% | Working sign-off |
-| Utilization, top's strip | 62% (60% to 64%) | 60.9% | 61.2% | Working sign-off |
-| Utilization, whole top outside the partitions (not judged) | none | 48.9% | 49.5% | Working sign-off |
-| Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | 4,000 | Working sign-off |
-| Hit latency, first probe | at most 18 cycles | 17 | 17 | Working sign-off |
-| Static drop, partition, sign-off power | at most 0.4% | 0.101% | 0.109% | Working sign-off |
-| Static drop, top, sign-off power | at most 1.2% | 0.536% | 0.636% | Working sign-off |
-| Static drop at 1.25 times sustained power | at most 2% per rail, levels added | partition 0.15% VDD, 0.16% VSS; top 0.81% VDD, 0.86% VSS; added 0.96% and 1.03% | partition 0.16% and 0.18%, top 0.99% and 1.03%, added 1.15% and 1.21% | Working sign-off |
-| Current density at 1.25 times sustained power | under 60% of the DC limit | no segment over; worst 59.4% of that bar (top, VSS Metal1), partition 47.5% | worst 74.6%, partition 57.8% | Working sign-off |
-| MBIST on the flat netlist | passes, planted fault fails | `MBIST_FAIL` 0; a stuck bit reads 0x00008000 | the same | Working sign-off |
-| Scan chains | 8 per pipe, 8 in the strip | 40 chains, each shifts its pattern | 40 chains, 55,699 flops, longest 1,511 | Working sign-off |
-| Equivalence of the last netlists with the RTL | equivalent | both levels; the top compares 3,690 of 3,690 points | both levels | Working sign-off |
-| Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | 100% of 30, 100% of 20 | 100%, 100% | Working sign-off |
-| Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 86.7% of 30, 85% of 20 | 86.7%, 90% | Working sign-off |
-| DRC and LVS, both levels | no violation | 0 DRC violations (main rules), LVS clean | the same | Release 1.1 run |
-| Protocol models | pass within 5 minutes each | not run for 1.1 | 87 s and 81 s, six planted faults found | Uklune-TFE protocol models, last run |
+| Core clock | 150 MHz | met at both levels, slow and fast corners, every mode | met at both levels, slow and fast corners, every mode | met |
+| Decode lanes `L` | 2 to 8 | 8 | 8 | 8 |
+| Sign-off power, workload, slow corner, top with its four partitions | at most 273 mW from 1.1 on | 245.16 mW | 245.13 mW | 321.3 mW |
+| Sign-off power, partition | at most 57.7 mW from 1.1 on | 50.966 mW | 50.945 mW | 67.83 mW |
+| Partition cells (synthesized) | 27,000 planned, 54,000 ceiling | 47,807 | 48,175 | 47,172 |
+| Top's own cells (synthesized) | 28,000 planned, 56,000 ceiling | 27,312 | 27,257 | 26,736 |
+| Partition die | at most 2,850,000 um2 | 2,846,075 um2 | 2,846,075 um2 | 2,846,075 um2 |
+| Top die | at most 14,100,000 um2 | 14,010,364 um2 | 14,010,364 um2 | 14,010,364 um2 |
+| Sign-off setup and hold slack, partition | 0 ns | +0.163 / +0.050 ns | +0.270 / +0.045 ns | +0.232 / +0.056 ns |
+| Sign-off setup and hold slack, top (partitions by their views) | 0 ns | +0.119 / +0.038 ns | +0.187 / +0.066 ns | +0.193 / +0.054 ns |
+| Flat setup and hold slack, sign-off parasitics, every mode | 0 ns | +0.111 ns (slow) / +0.038 ns (fast) | +0.186 ns (slow) / +0.054 ns (fast) | +0.192 / +0.039 ns |
+| Clock insertion, flat, slow corner | at most 5.1 ns | 3.19 ns | 2.90 ns | 2.84 ns |
+| Clock skew, flat, slow corner | at most 0.6 ns, with derates too | 0.30 ns (0.57 ns with derates) | 0.26 ns (0.51 ns with derates) | 0.36 ns (0.60 ns) |
+| Register port clock `reg_clk`, flat, slow corner | at most 5.1 ns and 0.6 ns, with derates too | insertion 0.65 ns, skew 0.04 ns (0.10 ns with derates) | insertion 0.70 ns, skew 0.04 ns (0.10 ns with derates) | 0.73 ns, 0.05 ns (0.11 ns) |
+| RTL line and branch coverage | 90% | 99.8% and 99.6% (partition), 99.9% and 99.5% (top) | 99.8% and 99.6% (partition), 99.9% and 99.3% (top) | 99.8% and 99.5%, 99.8% and 99.3% |
+| Utilization, partition's core | 62% (60% to 64%) | 62.1% | 62.0% | 61.5% |
+| Utilization, top's strip | 62% (60% to 64%) | 60.8% | 60.9% | 61.2% |
+| Utilization, whole top outside the partitions (not judged) | none | 48.6% | 48.9% | 49.5% |
+| Probes per 1,000 cycles, sustained workload | at least 3,960 | 4,000 | 4,000 | 4,000 |
+| Hit latency, first probe | at most 18 cycles | 17 | 17 | 17 |
+| Static drop, partition, sign-off power | at most 0.4% | 0.121% | 0.101% | 0.109% |
+| Static drop, top, sign-off power | at most 1.2% | 0.518% | 0.536% | 0.636% |
+| Static drop at 1.25 times sustained power | at most 2% per rail, levels added | partition 0.15% VDD, 0.20% VSS; top 0.84% VDD, 0.75% VSS; added 0.98% and 0.95% | partition 0.15% VDD, 0.16% VSS; top 0.81% VDD, 0.86% VSS; added 0.96% and 1.03% | partition 0.16% and 0.18%, top 0.99% and 1.03%, added 1.15% and 1.21% |
+| Current density at 1.25 times sustained power | under 60% of the DC limit | no segment over; worst 61.9% of that bar (top, VDD Metal1), partition 46.2% | no segment over; worst 59.4% of that bar (top, VSS Metal1), partition 47.5% | worst 74.6%, partition 57.8% |
+| MBIST on the flat netlist | passes, planted fault fails | `MBIST_FAIL` 0; a stuck bit reads 0x00008000 | `MBIST_FAIL` 0; a stuck bit reads 0x00008000 | the same |
+| Scan chains | 8 per pipe, 8 in the strip | 40 chains, 56,561 flops, longest 1,537, each shifts its pattern | 40 chains, each shifts its pattern | 40 chains, 55,699 flops, longest 1,511 |
+| Equivalence of the last netlists with the RTL | equivalent | both levels; the top compares 3,690 of 3,690 points | both levels; the top compares 3,690 of 3,690 points | both levels |
+| Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | 100% of 30, 100% of 20 | 100% of 30, 100% of 20 | 100%, 100% |
+| Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 86.7% of 30, 85% of 20 (90% of 30 with the test of `fda230b`) | 86.7% of 30, 85% of 20 | 86.7%, 90% |
+| DRC and LVS, both levels | no violation | 0 DRC violations (main rules), LVS clean | 0 DRC violations (main rules), LVS clean | the same |
+| Protocol models | pass within 5 minutes each | not run for 1.2 | not run for 1.1 | 87 s and 81 s, six planted faults found |
 
 ## Status
 
-Release 1.1, commit `ebd6c04`, is signed off at both levels for release.
+Release 1.2, commit `58e00a4`, is signed off at both levels for release.
 From a fresh clone of that commit with an empty `build/`, `make signoff`
 ended with both levels SIGNOFF PASS under the release bars: the partition
 `tfe_pipe` with 30 checks passed and the top `tfe` with 32, the record check
-of each holding every main figure within 2% of `runs/signoff.csv`, which the
-working sign-off wrote. `signoff/pending` was empty, and every project check
-passed on the same run (record Release 1.1 run). That run's hand-off was not
-kept: `make handoff` rebuilds it from the commit after a whole sign-off.
+of each holding every main figure within 2% of `runs/signoff.csv`.
+`signoff/pending` was empty, and every project check passed on the same run.
+`make handoff` then wrote the hand-off from the same clone (record Release
+1.2 run).
 
-Release 1.1 cuts the workload's power by 24% with the function, the
-memories, the ports and the outlines of 1.0. The cache banks are read only
-for the blocks that a beat uses and not again for a block that their output
-registers hold, idle registers of the MBIST engines, the strip's slot state
-and its event counters no longer load in every cycle, the top's clock tree
-is built of buffers with its gates placed near their registers, and the fill
-buffer's macro columns stand apart with no rows between them (records Power
-recovery for release 1.1, Top clock skew for release 1.1, design review P-7
-and P-9).
-
-`main` holds release 1.1 with seven RTL repairs, which mend five faults
+Release 1.2 is release 1.1 with seven RTL repairs, which mend five faults
 against the interface guide and the SRAM datasheets, each with a test of the
-testbench that fails on release 1.1's RTL (record RTL repairs after release
-1.1). They are laid out again, and are not yet released. In their working
-sign-off the partition `tfe_pipe` is SIGNOFF PASS at 50.97 mW, setup
-+0.163 ns and hold +0.050 ns. The top `tfe` failed there at 244.96 mW on
-one pin, and flat timing failed on the core clock's skew with derates and
-one hold end. The top's ECO stage now judges the clock tree on sign-off's
-own parasitics, and on its layout `signoff run --only
-slack,electrical,clocks` passes (setup +0.119 ns, hold +0.038 ns). Flat
-timing passes too: skew 0.57 ns with derates, hold +0.038 ns (record RTL
-repairs after release 1.1, section ECO on the routed top).
-`signoff/pending` is empty. The release run from a fresh clone is still to
-come.
+testbench that fails on release 1.1's RTL. The top's ECO now judges the
+clock tree and the outputs' hold on sign-off's own parasitics, because the
+flow's extraction reads long clock wires too fast (record RTL repairs after
+release 1.1). Power, area and ports are those of release 1.1. The top's
+flat skew with derates is 0.57 ns against 0.6 ns, the smallest margin of
+the release.
 
-Release 1.1 itself is at a margin in two places, none of them a failed
-check: the partition's mutation draw is at its bar, 26 of 30; and the
-equivalence check gave no answer
-within 900 s for a planted AND2 swapped for an OR2 behind the gather stage,
-which the tools folder's README lists.
+`main` holds release 1.2 with one later commit, `fda230b`, which adds a
+stream of hits behind held texel ports to the `backpressure` run of the
+testbench. It catches a mutant that survived the release run's draw, and
+the partition's mutation check on it catches 27 of 30. It changes no
+design file, and its bench runs in CI, but no whole sign-off has run on it.
+
+Releases 1.1 and 1.2 are at a margin in two more places, none of them a
+failed check. The partition's mutation draw of the release run is at its
+bar, 26 of 30. The equivalence check gave no answer within 900 s for a
+planted AND2 swapped for an OR2 behind the gather stage, which the tools
+folder's README lists.
 
 The RTL was frozen at commit `9703bd9`. Three changes after freeze cut
 release 1.1's power (`49704a6`, `5bf9313` and `42d5737`), and seven more
@@ -187,8 +176,9 @@ merges the GDS, and `rumur` (a Debian package) checks the protocol models. The P
 
 ## Releases
 
-Release 1.1 is commit `ebd6c04` and release 1.0 is commit `9415e63`, both on
-`main`. To rebuild and sign off release 1.0, check its commit out into a
+Release 1.2 is commit `58e00a4` (tag `v1.2`), release 1.1 is commit
+`ebd6c04` and release 1.0 is commit `9415e63`, all on `main`. To rebuild and
+sign off release 1.0, check its commit out into a
 clone of its own, link `build/` to an empty folder and run the commands above
 (`git checkout 9415e63`, then `make signoff` and `make handoff`). The
 hand-off that chip integration takes is what `make handoff` writes from a
@@ -197,21 +187,25 @@ at three corners, the netlists with and without supplies, the constraints of
 each mode, and the drop, current density and equivalence reports; for the
 top also the MBIST and scan shift reports; and a manifest of SHA-256
 digests. Generated files are not committed; the views are rebuilt from the
-committed sources, and the layouts repeat exactly (both releases' final DEF
-files were byte for byte those of their working sign-off).
+committed sources, and the layouts repeat exactly (each release's final DEF
+files were byte for byte those of its working sign-off or ECO checks). From
+release 1.2 on, the top's ECO stage runs the `signoff` command itself, for
+the parasitics of the evened layout.
 
-Neither release includes, or checked:
+No release includes, or checked:
 
 * The kit's extra DRC rules: the release bars leave them out at either
   level's size. They ran on the same layouts, with no marker, in the
-  working sign-off of each release.
+  working sign-off of releases 1.0 and 1.1 and of release 1.2's partition.
+  Release 1.2's top ran them before its ECO but not after it.
 * Metal density and fill: no fill is drawn and density was not checked; both
   are the chip's.
 * A pad ring, seal ring, package or bumps: drop and current stop at the ten
   supply taps, which are taken as ideal sources.
 * Corner parasitics in the hand-off: the kit's extraction rules are nominal,
   so the three SPEF files of a level are equal. Sign-off scales capacitance by
-  1.12 and 0.88 at its slow and fast corners.
+  1.12 and 0.88 at its slow and fast corners, and its extraction gives long
+  wires two to five times the resistance of the hand-off's.
 * Paths inside a partition at the top's level: the top's views see them only
   through the partition's views; flat timing (`make flat-timing`) covers them.
 * Test patterns and a scan description: the chains were traced in the
