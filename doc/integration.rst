@@ -496,8 +496,10 @@ at most 5,160 cycles (interface guide, section MBIST). On the hand-off's
 flat netlist the bench, which reads ``MBIST_CTRL`` every 50 ``reg_clk``
 cycles, saw done 5,281 core cycles after its write. After the run every tag
 is invalid, the fill buffer is empty and the pipes accept requests again.
-``done`` and the fail bits stay until the next request or ``rst_n``, and a
-request while a run is pending or running is ignored. On that netlist the
+``done`` and the fail bits stay until the next request or ``rst_n``. A
+write of 1 is ignored while ``MBIST_CTRL`` reads 1 or 2, which it can still
+do for 6 ``reg_clk`` cycles after the pipes accept requests again or after
+``rst_n`` falls (interface guide, section MBIST). On that netlist the
 run read ``MBIST_FAIL`` 0, every one of the 28 macros took 2,560 BIST writes
 and 2,560 BIST reads, and a stuck bit planted in pipe 2's even bank 1 read
 ``0x00008000`` (the hand-off's MBIST report).

@@ -594,7 +594,7 @@ ignored.
      - R
      - Bit 0 ``fill_error`` (sticky, cleared by ``rst_n``), bit 1 core in
        reset (``rst_n`` low as seen on ``reg_clk``). ``fill_error`` is set in
-       every read acknowledged 4 or more ``reg_clk`` cycles after the fill's
+       every read acknowledged 6 or more ``reg_clk`` cycles after the fill's
        transfer.
    * - ``0x0010``
      - ``MBIST_CTRL``
@@ -652,8 +652,10 @@ requests again, a run takes at most 5,160 cycles.
 
 After the run every tag is invalid and the fill buffer is empty, ``done`` is
 set, and the pipes accept requests again. ``done``
-and the fail bits stay until the next request or ``rst_n``. A request while a run is pending
-or running is ignored.
+and the fail bits stay until the next request or ``rst_n``. A write of 1 is
+ignored while ``MBIST_CTRL`` reads 1 or 2, which it can still do for 6
+``reg_clk`` cycles after the pipes accept requests again or after ``rst_n``
+falls.
 
 Resets
 ------
@@ -669,8 +671,9 @@ pending starts after the release. A run that ``MBIST_CTRL`` has not yet shown
 as running is still pending. After ``rst_n`` rises the core leaves reset
 three edges later (two synchronizer stages and one distribution register) and
 then clears every tag in 256 cycles, during which
-``reqP_ready`` stays low. ``reqP_ready`` rises at the 261st ``clk`` edge after
-the release, unless an MBIST request is pending. A request offered from the
+``reqP_ready`` stays low. ``reqP_ready`` is raised by the 260th ``clk`` edge
+after the release, so a request can be accepted from the 261st, unless an
+MBIST request is pending. A request offered from the
 first cycle after the release is accepted when ``reqP_ready`` rises. ``clk``
 may stop while ``rst_n`` is low; the register port keeps answering.
 

@@ -35,7 +35,7 @@ Faults and mends
      - ``A_BIST_EN`` and the BIST clock enable clear at the first edge
        after the reset, which has no access. The tag clear's writes are
        gated with ``rst_n`` and still start at the first edge after the
-       release, so ``reqP_ready`` still rises at the 261st edge.
+       release, so ``reqP_ready`` is still raised by the 260th edge.
    * - ``MBIST_CTRL`` can read 0, 1, 5 or 6 for a cycle at a run's start or
        end
      - Three status bits crossed to ``reg_clk`` one by one and were

@@ -10,7 +10,7 @@ fill to each pipe in that pipe's own miss order. The design is built on the
 IHP SG13G2 PDK at 150 MHz as one hardened pipe partition, `tfe_pipe`, placed
 four times around the top level `tfe`, with 28 SRAM macros in all.
 
-![Routed top level, working layout of release 1.1: the four partitions and the strip](doc/images/tfe.png)
+![Routed top level, layout of release 1.2: the four partitions and the strip](doc/images/tfe.png)
 
 ## Results
 
@@ -22,7 +22,8 @@ the decode lanes, which synthesis fixes, and the protocol models, which did
 not run. The figures
 of release 1.1 come from the records Release 1.1 run and Working sign-off of
 release 1.1, whose final layouts are byte for byte the same. `main` holds
-release 1.2 with one test of the testbench since (see Status).
+release 1.2 with one test of the testbench and corrected documents since
+(see Status).
 
 | Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|
@@ -78,11 +79,13 @@ release 1.1). Power, area and ports are those of release 1.1. The top's
 flat skew with derates is 0.57 ns against 0.6 ns, the smallest margin of
 the release.
 
-`main` holds release 1.2 with one later commit, `fda230b`, which adds a
-stream of hits behind held texel ports to the `backpressure` run of the
-testbench. It catches a mutant that survived the release run's draw, and
-the partition's mutation check on it catches 27 of 30. It changes no
-design file, and its bench runs in CI, but no whole sign-off has run on it.
+`main` holds release 1.2 with later commits that change no design file.
+`fda230b` adds a stream of hits behind held texel ports to the
+`backpressure` run of the testbench. It catches a mutant that survived the
+release run's draw, and the partition's mutation check on it catches 27 of
+30. Its bench runs in CI, but no whole sign-off has run on it. The
+interface guide, the integration notes and this README were corrected
+after the release: read them at `main`, not at `v1.2`.
 
 Releases 1.1 and 1.2 are at a margin in two more places, none of them a
 failed check. The partition's mutation draw of the release run is at its
@@ -228,18 +231,18 @@ No release includes, or checked:
 
 ## Layout
 
-The partition `tfe_pipe`, as placed four times in `tfe` (working layout of
-release 1.1, as signed off in the record Working sign-off of release 1.1):
+The partition `tfe_pipe`, as placed four times in `tfe` (layout of release
+1.2, as signed off in the record Release 1.2 run):
 
-![Routed partition, working layout of release 1.1](doc/images/tfe_pipe.png)
+![Routed partition, layout of release 1.2](doc/images/tfe_pipe.png)
 
 The strip between `u_pipe1` and `u_pipe2`, with its standard cells in grey
 and the fill buffer's four two-port macros in the middle, their columns
 16 gcells apart with no rows between them; the supply grid and the filler
-cells are left out of this picture (working layout of release 1.1). Release
+cells are left out of this picture (layout of release 1.2). Release
 1.0's pictures are in its commit `9415e63`.
 
-![The top's strip and its fill buffer, working layout of release 1.1](doc/images/tfe_strip.png)
+![The top's strip and its fill buffer, layout of release 1.2](doc/images/tfe_strip.png)
 
 ## Documents
 
