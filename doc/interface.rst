@@ -674,7 +674,7 @@ then clears every tag in 256 cycles, during which
 ``reqP_ready`` stays low. ``reqP_ready`` is raised by the 260th ``clk`` edge
 after the release, so a request can be accepted from the 261st, unless an
 MBIST request is pending. A request offered from the
-first cycle after the release is accepted when ``reqP_ready`` rises. ``clk``
+first cycle after the release is then accepted at the 261st edge. ``clk``
 may stop while ``rst_n`` is low; the register port keeps answering.
 
 *``reg_rst_n`` alone.* ``reg_ack`` is low as soon as ``reg_rst_n`` is
