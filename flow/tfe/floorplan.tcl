@@ -158,7 +158,13 @@ foreach strap [concat [top_strap_groups $die_width] [top_gap_straps $die_width]]
   }
 }
 set block_left [expr {ceil($block_left / $site_width) * $site_width}]
-set block_bottom [snap_near [expr {($strip_bottom + $strip_top) / 2 - $buffer_height}] $pitch_y]
+# Leave eight Metal3 pitches (3.36 um) between the two macro rows
+# The macros' N-wells and edge Metal2 reach their facing edges. Abutted, the
+# wells stand 0.01 um apart against 0.62 um (NW.b) and the Metal2 0.06 um
+# against 0.21 um (M2.b). The gap also clears the kit's widest well spacing
+# (NBL.c, 3.2 um), as the partition's 3.84 um between its macros does.
+set row_gap [expr {8 * $pitch_y}]
+set block_bottom [snap_near [expr {($strip_bottom + $strip_top - $row_gap) / 2 - $buffer_height}] $pitch_y]
 # The two columns stand 16 gcells apart, which gives the wires and the clock
 # tree a way across the block in its middle. The macros block Metal1 to
 # Metal4, and Metal5 runs east and west only, so a wire between the logic
@@ -210,7 +216,7 @@ foreach inst $buffer_macros {
   set column [expr {$index % 2}]
   set upper [expr {$index / 2}]
   set x [expr {$block_left + $column * ($buffer_width + $column_gap)}]
-  set y [expr {$block_bottom + $upper * $buffer_height}]
+  set y [expr {$block_bottom + $upper * ($buffer_height + $row_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$upper ? "MX" : "R0"}] -exact
   $inst setPlacementStatus FIRM
   incr index
