@@ -84,7 +84,7 @@ check-floorplan: $(PIPE)/place/tfe_pipe.def $(TOP)/place/tfe.def
 # Each fault is planted by the check itself in the design that it reads, and
 # must fail the check that it names.
 FLOORPLAN_FAULTS := macro_off_grid:macros macro_overlap:macros macro_outside:macros \
-  macro_flipped:orientation pin_side:pins supply_open:supply input_undriven:inputs
+  macro_abutted:macro_gap macro_flipped:orientation pin_side:pins supply_open:supply input_undriven:inputs
 check-floorplan-test: $(PIPE)/place/tfe_pipe.def
 	@mkdir -p build/tests
 	@for case in $(FLOORPLAN_FAULTS); do \

@@ -67,6 +67,10 @@ if {[info exists plant]} {
     macro_outside {
       $first setLocation [expr {[$die xMax] - 1000}] [lindex [$first getLocation] 1]
     }
+    macro_abutted {
+      set other [lindex $srams 1]
+      $other setLocation [[$first getBBox] xMax] [lindex [$first getLocation] 1]
+    }
     macro_flipped {
       $first setOrient [expr {[$first getOrient] eq "R0" ? "MX" : "R0"}]
     }
@@ -187,6 +191,32 @@ foreach inst $macros {
 }
 if {$legal} {
   pass macros "[llength $macros] macros inside the die, on grid, fixed and apart"
+}
+
+# SRAM macros at least 3.2 um apart
+# Their N-wells and buried N-layers reach their outlines, and the kit's widest
+# well spacing is 3.2 um (NBL.c). Sign-off takes the macros as black boxes, so
+# it counts no marker between two of them.
+set least_gap [ord::microns_to_dbu 3.2]
+set spaced 1
+foreach inst $srams {
+  set box [$inst getBBox]
+  foreach other $srams {
+    if {$other eq $inst || [$other getName] <= [$inst getName]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    set gap_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+    set gap_y [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+    set gap [expr {max($gap_x, $gap_y)}]
+    if {$gap < $least_gap} {
+      fail macro_gap "[$inst getName] and [$other getName] stand [format %.2f [um $gap]] um apart, under 3.2 um"
+      set spaced 0
+    }
+  }
+}
+if {$spaced} {
+  pass macro_gap "[llength $srams] SRAM macros at least 3.2 um apart"
 }
 
 # Keep-outs: no cell within 2.4 um beside or 7.56 um in front of a macro
