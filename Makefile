@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "make bench | model | synth | place | final-pipe | final-top | check-floorplan | netlist-checks | equivalence | coverage | utilization | handoff | handoff-views | flat-timing | layout-gate | pictures | ci | signoff"
+	@echo "make bench | model | synth | place | final-pipe | final-top | check-floorplan | netlist-checks | equivalence | coverage | utilization | macro-drc | handoff | handoff-views | flat-timing | layout-gate | pictures | ci | signoff"
 
 # Integration checks, as CI runs them
 .PHONY: ci
@@ -70,6 +70,7 @@ signoff: final-pipe abstract-pipe final-top
 	$(MAKE) netlist-checks || status=1; \
 	$(MAKE) equivalence || status=1; \
 	$(MAKE) utilization || status=1; \
+	$(MAKE) macro-drc || status=1; \
 	$(MAKE) power-checks LEVEL=tfe_pipe || status=1; \
 	$(MAKE) power-checks LEVEL=tfe || status=1; \
 	$(MAKE) power-breakdown || status=1; \

@@ -192,3 +192,23 @@ power-breakdown-test:
 	  echo "power-breakdown-test: $$fault fails: $$(grep -m1 '^FAIL' $$log)"; \
 	done
 	@echo "power-breakdown-test: every case failed as expected"
+
+# Kit DRC between neighbouring SRAM macros
+# Sign-off takes the kit's macros as black boxes and counts no marker inside
+# their outlines, so it can't see two macros that stand too close. This runs
+# the kit's main and extra decks on a window cut round the facing edges of
+# every pair of macros less than 10 um apart, at both levels.
+MACRO_DRC := $(PYTHON) scripts/macro_drc.py --threads $(THREADS)
+.PHONY: macro-drc macro-drc-test
+macro-drc: $(PIPE)/final/tfe_pipe.gds $(TOP)/final/tfe.gds
+	$(MACRO_DRC) --level tfe_pipe $(PIPE)/final/tfe_pipe.gds --level tfe $(TOP)/final/tfe.gds --out build/macro_drc
+
+# Move one of the top's buffer macros against its neighbour, which must fail
+macro-drc-test: $(TOP)/final/tfe.gds
+	@rm -rf build/tests/macro_drc; mkdir -p build/tests
+	@if $(MACRO_DRC) --plant --level tfe $(TOP)/final/tfe.gds --out build/tests/macro_drc > build/tests/macro_drc.log 2>&1; then \
+	  cat build/tests/macro_drc.log; echo "macro-drc-test: the abutted macros passed"; exit 1; fi
+	@grep -q '^FAIL macro-drc: [0-9]* markers between neighbouring macros' build/tests/macro_drc.log || \
+	  { cat build/tests/macro_drc.log; echo "macro-drc-test: the check failed for another reason"; exit 1; }
+	@grep '^macro-drc:' build/tests/macro_drc.log
+	@echo "macro-drc-test: the abutted macros fail: $$(grep -m1 '^FAIL' build/tests/macro_drc.log)"

@@ -76,6 +76,10 @@ step early-top signoff_partial build/ci/early-top signoff/tfe.toml --early build
 step route make final-pipe final-top
 step layout-gate make layout-gate
 step layout-gate-faults make layout-gate-test
+# Check between the macros beside the next steps
+# The -o options keep this make off the layouts' stamps, which the steps
+# beside it may rewrite.
+start macro-drc make -o build/tfe_pipe/final/tfe_pipe.gds -o build/tfe/final/tfe.gds macro-drc
 step netlist make netlist-checks
 step equivalence make equivalence
 step equivalence-faults make equivalence-test
@@ -84,6 +88,8 @@ step handoff make handoff-views
 step flat-timing make flat-timing
 step flat-timing-faults make flat-timing-test
 step utilization-faults make utilization-test
+finish macro-drc
+step macro-drc-faults make macro-drc-test
 finish coverage
 step coverage-faults make coverage-test
 finish signoff-top
