@@ -1,19 +1,19 @@
 name,figure,value
 tfe,bench_hit_latency_cycles,17
 tfe,bench_probes_per_1000_cycles,4000
-tfe,cell_area_um2,805917
+tfe,cell_area_um2,815994
 tfe,core_area_um2,1.38285e+07
 tfe,die_area_um2,1.40104e+07
 tfe,excepted_endpoints,2520
 tfe,exceptions,14
-tfe,hold_slack_ns,0.040689
+tfe,hold_slack_ns,0.06009
 tfe,max_delays_ns,46.667
 tfe,period_ns,6.667
-tfe,power_mw,244.959
-tfe,setup_slack_ns,0.121897
+tfe,power_mw,245.877
+tfe,setup_slack_ns,0.206841
 tfe,synth_cells,27312
-tfe,timed_endpoints,62232
-tfe,wire_length_um,3.22764e+06
+tfe,timed_endpoints,62244
+tfe,wire_length_um,3.17174e+06
 tfe_pipe,bench_hit_latency_cycles,17
 tfe_pipe,bench_probes_per_1000_cycles,4000
 tfe_pipe,cell_area_um2,1.27796e+06
