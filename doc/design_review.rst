@@ -5,7 +5,8 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. A second reading of the plan
 against the requirements added R2-1 to R2-4. Cases found while closing the first
 signed-off layouts were added as C-1 and onwards, and findings of the power
-recovery for release 1.1 as P-1 and onwards. Each row gives the failing case,
+recovery for release 1.1 as P-1 and onwards, and faults in a released
+layout that sign-off did not show as L-1 and onwards. Each row gives the failing case,
 its severity, what the design does about it and the test or run that covers it.
 The status of each test is in the README's results table and in ``runs/``.
 
@@ -305,3 +306,18 @@ The status of each test is in the README's results table and in ``runs/``.
        routing channel with no rails and the stripe is not drawn.
      - The ``floorplan:`` line of the top's floorplan stage and sign-off's
        ``drc`` (record Working sign-off of release 1.1)
+   * - L-1
+     - high
+     - The top's fill buffer macros stood in two abutted rows (releases 1.0
+       to 1.2). Each macro's N-well and edge Metal2 reach its outline, so
+       along the shared edge the wells stood 0.01 um apart against 0.62 um
+       (NW.b) and the Metal2 0.06 um against 0.21 um (M2.b). Sign-off's
+       ``drc`` takes the kit's macros as black boxes and counts no marker
+       inside their outlines, so it passed the layout.
+     - The rows stand 3.36 um (eight Metal3 pitches) apart. The floorplan
+       check holds every two SRAM macros at both levels 3.2 um apart or more
+       (``macro_gap``), and ``make macro-drc`` runs the kit's main and
+       maximal decks on a window round the facing edges of every two macros
+       less than 10 um apart.
+     - ``make check-floorplan`` and ``make macro-drc``, each with a planted
+       abutment that must fail, in CI (record Buffer macro rows apart)

@@ -314,8 +314,13 @@ channels beside the partitions hold rows.
 The strip is as wide as the die and is sized so that its own cells and macros
 fill 62% of it once placed and repaired, with 10% of cell growth allowed for
 repair. The fill buffer's macros form a two-by-two block of 1,521 um by
-274 um near the strip's west end, with its two columns 115.2 um (16 gcells)
+277.3 um near the strip's west end, with its two columns 115.2 um (16 gcells)
 apart, so that wires and the clock tree can cross the block in its middle.
+Its two rows stand 3.36 um (eight Metal3 pitches) apart: each macro's N-well
+and edge Metal2 reach its outline, so abutted rows break the kit's N-well
+and Metal2 spacing (NW.b, M2.b) along their shared edge, and 3.36 um also
+clears its widest well spacing (NBL.c, 3.2 um). The partition's macros stand
+3.84 um apart or more.
 The macros block Metal1 to Metal4 and Metal5 runs east and west only, so a
 wire between the logic north and south of the block crosses it in that gap
 or round its ends. In release 1.0 the gap was three gcells, and on release
