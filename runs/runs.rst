@@ -416,6 +416,34 @@ each run's record.
      - 0
      - strip 60.8%
      - Release 1.2 run
+   * - top
+     - kit's decks between the buffer macros, release 1.2's layout
+     -
+     -
+     -
+     -
+     - 2,076 (M2.b, NW.b; sign-off's drc 0)
+     -
+     - Buffer macro rows apart
+   * - partition
+     - whole sign-off of ``main`` (SIGNOFF PASS, release bars)
+     - +0.163
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 62.1%
+     - Buffer macro rows apart
+   * - top
+     - working sign-off of ``main``, buffer macro rows 3.36 um apart (SIGNOFF
+       PASS)
+     - +0.207
+     - 0
+     - +0.060
+     - 0
+     - 0 (extra rules too); 0 between macros
+     - strip 60.7%
+     - Buffer macro rows apart
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first
