@@ -22,8 +22,9 @@ the decode lanes, which synthesis fixes, and the protocol models, which did
 not run. The figures
 of release 1.1 come from the records Release 1.1 run and Working sign-off of
 release 1.1, whose final layouts are byte for byte the same. `main` holds
-release 1.2 with one test of the testbench and corrected documents since
-(see Status).
+release 1.2 with, since, one test of the testbench, corrected documents and
+a top floorplan that stands the fill buffer's two macro rows apart (see
+Status).
 
 | Target | Limit | Release 1.2 | Release 1.1 | Release 1.0 |
 |---|---|---|---|---|
@@ -56,7 +57,7 @@ release 1.2 with one test of the testbench and corrected documents since
 | Equivalence of the last netlists with the RTL | equivalent | both levels; the top compares 3,690 of 3,690 points | both levels; the top compares 3,690 of 3,690 points | both levels |
 | Mutants caught, top's draw | 85% of 30, 70% of 20 more in control | 100% of 30, 100% of 20 | 100% of 30, 100% of 20 | 100%, 100% |
 | Mutants caught, partition's draw | 85% of 30, 70% of 20 more in control | 86.7% of 30, 85% of 20 (90% of 30 with the test of `fda230b`) | 86.7% of 30, 85% of 20 | 86.7%, 90% |
-| DRC and LVS, both levels | no violation | 0 DRC violations (main rules), LVS clean | 0 DRC violations (main rules), LVS clean | the same |
+| DRC and LVS, both levels | no violation | sign-off: 0 DRC violations (main rules), LVS clean; the kit's decks: 2,076 markers (M2.b, NW.b) between the top's abutted buffer macro rows, which sign-off does not count | sign-off: 0 DRC violations (main rules), LVS clean; the same abutted rows, the kit's decks not run between them | the same as 1.1 |
 | Protocol models | pass within 5 minutes each | not run for 1.2 | not run for 1.1 | 87 s and 81 s, six planted faults found |
 
 ## Status
@@ -68,7 +69,31 @@ ended with both levels SIGNOFF PASS under the release bars: the partition
 of each holding every main figure within 2% of `runs/signoff.csv`.
 `signoff/pending` was empty, and every project check passed on the same run.
 `make handoff` then wrote the hand-off from the same clone (record Release
-1.2 run).
+1.2 run). Its top, like those of releases 1.0 and 1.1, breaks the kit's
+spacing rules between the fill buffer's macros, which sign-off does not
+judge (below).
+
+In every release the fill buffer's two macro rows abut, and each macro's
+N-well and edge Metal2 reach its outline. On release 1.2's top the kit's
+decks find 1,034 M2.b markers (Metal2 0.06 um apart against 0.21 um)
+and 4 NW.b markers (N-wells 0.01 um apart against 0.62 um) along each
+column's shared edge, 2,076 in all (record Buffer macro rows apart).
+Sign-off's `drc` takes the kit's macros as black boxes and counts no marker
+inside their outlines, so it passed these tops. On `main` (`d0aae5a`) the
+rows stand 3.36 um apart, and the kit's main and maximal decks find no marker
+between any two neighbouring macros of either level (`make macro-drc`). The
+floorplan check fails two SRAM macros less than 3.2 um apart, and
+`make macro-drc` runs in CI and in `make signoff`; `signoff/pending` lists it
+as an open item, since sign-off's own `drc` can't judge it (see Tools).
+On `main`'s layouts, rebuilt from committed files, the partition's
+whole run under the release bars passed (SIGNOFF PASS, 30 checks) with that
+item open, and the top's working run, the kit's extra DRC rules included,
+passed 31 checks (SIGNOFF PASS): setup +0.207 ns, hold +0.060 ns, 245.88 mW,
+0.500% static drop. The project's checks of `make signoff` all passed on
+their output; flat timing gives `clk` 0.19 ns of skew, 0.44 ns with
+derates (release 1.2: 0.57 ns). `runs/signoff.csv` now holds those top
+figures (record Buffer macro rows apart). No release run of `main` has been
+made.
 
 Release 1.2 is release 1.1 with seven RTL repairs, which mend five faults
 against the interface guide and the SRAM datasheets, each with a test of the
@@ -79,11 +104,13 @@ release 1.1). Power, area and ports are those of release 1.1. The top's
 flat skew with derates is 0.57 ns against 0.6 ns, the smallest margin of
 the release.
 
-`main` holds release 1.2 with later commits that change no design file.
-`fda230b` adds a stream of hits behind held texel ports to the
+`main` holds release 1.2 with later commits: a test of the testbench,
+corrected documents and the top floorplan above, the only change to a
+design file. `fda230b` adds a stream of hits behind held texel ports to the
 `backpressure` run of the testbench. It catches a mutant that survived the
 release run's draw, and the partition's mutation check on it catches 27 of
-30. Its bench runs in CI, but no whole sign-off has run on it. The
+30. Its bench runs in CI, and the whole sign-off runs of `main` above ran
+it too, with the partition's draw at 27 of 30 and 17 of 20 in control. The
 interface guide, the integration notes and this README were corrected
 after the release: read them at `main`, not at `v1.2`.
 
@@ -109,7 +136,8 @@ It runs the testbench's variant builds, the sign-off command's lock, design
 and testbench checks at both levels, its mutation check, synthesis, the layout flow at full size at both
 levels as far as it goes, the early sign-off of each level on the DEF that
 it placed, the floorplan check and its planted faults, the stop of the top's
-floorplan on a drop over its budget, the netlist checks,
+floorplan on a drop over its budget, the kit's DRC between neighbouring
+SRAM macros at both levels and a planted abutment, the netlist checks,
 the equivalence of each level's last netlist with the RTL and a planted
 fault in each, utilization, the hand-off views, flat timing and its planted
 faults, and RTL coverage with its planted misses. It prints `N passed,
@@ -123,7 +151,8 @@ To sign off and build the hand-off, as the release run did:
 `make signoff` synthesizes and lays out both levels if they are out of date,
 runs the whole sign-off of the partition and then of the top under the
 release bars, and then the project's own checks on sign-off's output: the
-netlist checks, equivalence, utilization, the drop and current density of
+netlist checks, equivalence, utilization, the kit's DRC between
+neighbouring SRAM macros, the drop and current density of
 both levels, flat timing on sign-off's netlists and parasitics, and the worst
 paths of both runs. It ends with one line that says whether everything
 passed. `make signoff RELEASE=0` runs the working sign-off instead, which
@@ -149,7 +178,8 @@ Other targets:
 | `make model` | Runs the two protocol models (needs the `rumur` package; not in CI) |
 | `make synth` | Synthesizes both levels into `build/synth/` |
 | `make place`, `make final-pipe final-top` | Layout of both levels, to placement or to GDS, into `build/tfe_pipe/` and `build/tfe/` |
-| `make check-floorplan` | Holds the placed levels to the floorplan and scan targets |
+| `make check-floorplan` | Holds the placed levels to the floorplan and scan targets, SRAM macros 3.2 um apart or more among them |
+| `make macro-drc`, `make macro-drc-test` | Runs the kit's main and maximal DRC decks on a window round the facing edges of every two SRAM macros less than 10 um apart, at both levels, which sign-off's `drc` does not judge (see Tools); moves one of the top's buffer macros against its neighbour, which must fail |
 | `make drop-estimate-test` | Runs the top's floorplan with its drop budget, which must pass, and with a budget just under its drop estimate, which must stop it |
 | `make netlist-checks` | Scan shift, four-state reset and flat MBIST on the netlists |
 | `make equivalence`, `make equivalence-test` | Proves each level's last netlist equal to the RTL (`make equivalence-pipe` or `make equivalence-top` for one level); plants an inverter in each level's netlist that must be found |
@@ -171,7 +201,13 @@ a link to a folder elsewhere.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
-only its SIGNOFF PASS signs a level off. Synthesis, layout, simulation and the
+only its SIGNOFF PASS signs a level off. Its `drc` takes the kit's SRAM
+macros as black boxes and counts no marker inside their outlines, so it
+can't judge two macros that stand too close together. `signoff/pending`
+lists that as an open item whose reason starts with 'tool:', and
+`make macro-drc` stands in for it: the kit's own main and maximal decks,
+run by KLayout on a window round the facing edges of every two macros less
+than 10 um apart. Synthesis, layout, simulation and the
 equivalence check run on the tools listed in the tools folder's README
 (Tools), which is the only place that names them, with their versions and
 the steps that each runs. OpenROAD draws the layout pictures, KLayout
