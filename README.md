@@ -10,7 +10,7 @@ fill to each pipe in that pipe's own miss order. The design is built on the
 IHP SG13G2 PDK at 150 MHz as one hardened pipe partition, `tfe_pipe`, placed
 four times around the top level `tfe`, with 28 SRAM macros in all.
 
-![Routed top level, layout of release 1.2: the four partitions and the strip](doc/images/tfe.png)
+![Routed top level, layout of main with the buffer macro rows apart: the four partitions and the strip](doc/images/tfe.png)
 
 ## Results
 
@@ -268,17 +268,20 @@ No release includes, or checked:
 ## Layout
 
 The partition `tfe_pipe`, as placed four times in `tfe` (layout of release
-1.2, as signed off in the record Release 1.2 run):
+1.2, as signed off in the record Release 1.2 run; `main`'s partition is
+the same):
 
 ![Routed partition, layout of release 1.2](doc/images/tfe_pipe.png)
 
 The strip between `u_pipe1` and `u_pipe2`, with its standard cells in grey
 and the fill buffer's four two-port macros in the middle, their columns
-16 gcells apart with no rows between them; the supply grid and the filler
-cells are left out of this picture (layout of release 1.2). Release
-1.0's pictures are in its commit `9415e63`.
+16 gcells apart with no rows between them and their rows 3.36 um apart;
+the supply grid and the filler cells are left out of this picture. This
+picture and the one at the top are drawn by `make pictures` from `main`'s
+layout as signed off in the record Buffer macro rows apart; release 1.2's
+are in its commit `58e00a4`, and release 1.0's in `9415e63`.
 
-![The top's strip and its fill buffer, layout of release 1.2](doc/images/tfe_strip.png)
+![The top's strip and its fill buffer, layout of main with the buffer macro rows apart](doc/images/tfe_strip.png)
 
 ## Documents
 
