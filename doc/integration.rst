@@ -582,3 +582,11 @@ reports and flat timing). Note the following before you rely on them.
   test pattern is handed off, and only shifting was simulated.
 * The MBIST simulation has no delays. Running it at speed rests on static
   timing in the ``mbist`` mode.
+* Release 1.2's GDS breaks the kit's N-well and Metal2 spacing (NW.b, M2.b)
+  along the shared edge of the fill buffer's two macro rows, which abut at
+  y = 2443.61 um: the kit's decks find 1,034 M2.b and 4 NW.b markers at
+  each of its two columns (x = 734.88 to 1437.71 um and 1552.91 to
+  2255.74 um). Sign-off's ``drc`` does not count markers inside the kit's
+  macros, so it passed the release. A chip-level run of the kit's decks on
+  release 1.2 shows them. ``main`` stands the rows 3.36 um apart, and no
+  release has that yet (record Buffer macro rows apart).
