@@ -13,7 +13,7 @@ DENSITY_ARGS = --lef $(KIT_LEF)/sg13g2_tech.lef $(addprefix --macro-lef ,$(KIT_L
 .PHONY: power-checks utilization power-checks-test utilization-test
 
 # Scaled drop and current density of one signed-off level
-power-checks:
+power-checks: $(MACRO_LEFS_$(LEVEL))
 	$(POWER_CHECKS) all --out $(OUT) $(DENSITY_ARGS)
 
 # Utilization of both final layouts
@@ -23,7 +23,7 @@ power-checks:
 UTIL_LEVELS := tfe_pipe tfe
 util_script_tfe_pipe = set level tfe_pipe\nset def $(PIPE)/final/tfe_pipe.def\nsource scripts/utilization.tcl\n
 util_script_tfe = set level tfe\nset def $(TOP)/final/tfe.def\nset pipe_lef $(PIPE)/abstract/tfe_pipe.lef\nsource scripts/utilization.tcl\n
-utilization: $(PIPE)/final/tfe_pipe.def $(TOP)/final/tfe.def
+utilization: $(PIPE)/final/tfe_pipe.def $(TOP)/final/tfe.def $(PIPE)/abstract/tfe_pipe.lef
 	@mkdir -p build/util
 	@status=0; \
 	for level in $(UTIL_LEVELS); do \
@@ -48,7 +48,7 @@ POWER_FAULTS := via:density:'^FAIL density: [^ ]* [A-Za-z]*Via[0-9]* has [0-9]* 
   source:drop:'^FAIL drop: cannot run: .*rectangles deliver' \
   truncate:density:'^FAIL density: cannot run: .*does not parse' \
   layer:density:'^FAIL density: [^ ]* has [0-9]* rows of unknown layers'
-power-checks-test:
+power-checks-test: $(MACRO_LEFS_$(LEVEL))
 	@mkdir -p build/power/test
 	@$(POWER_CHECKS) all --out $(OUT) $(DENSITY_ARGS) > build/power/test/untouched.log 2>&1; \
 	  echo "power-checks-test: untouched input gives: $$(grep -c '^FAIL' build/power/test/untouched.log) failures"
@@ -75,7 +75,7 @@ power-checks-test:
 UTIL_TOP_SCRIPT := 'set level tfe\nset def %s\nset pipe_lef $(PIPE)/abstract/tfe_pipe.lef\nsource scripts/utilization.tcl\n'
 UTIL_FAULTS := cells:'^FAIL util: tfe strip [0-9.]*% is over ' \
   sparse:'^FAIL util: tfe strip [0-9.]*% is under '
-utilization-test: $(TOP)/final/tfe.def
+utilization-test: $(TOP)/final/tfe.def $(PIPE)/abstract/tfe_pipe.lef
 	@mkdir -p build/util/test
 	@$(PNR) <(printf $(UTIL_TOP_SCRIPT) $(TOP)/final/tfe.def) > build/util/test/untouched.log 2>&1; \
 	  figure=$$(grep -m1 '^util: tfe strip [0-9.]*% of' build/util/test/untouched.log); \

@@ -58,7 +58,7 @@ $(PIPE)/%/tfe_pipe.png: $(PIPE)/%/tfe_pipe.def
 	QT_QPA_PLATFORM=offscreen $(VIEW) <(printf 'source flow/lib/picture.tcl\nsave_layout_picture {$(PIPE_PICTURE_LEFS)} $< $@ 2400\n') > $(@D)/picture.log 2>&1
 	@echo "picture: $@"
 
-$(TOP)/%/tfe.png: $(TOP)/%/tfe.def
+$(TOP)/%/tfe.png: $(TOP)/%/tfe.def $(PIPE)/abstract/tfe_pipe.lef
 	QT_QPA_PLATFORM=offscreen $(VIEW) <(printf 'source flow/lib/picture.tcl\nsave_layout_picture {$(TOP_PICTURE_LEFS)} $< $@ 1600\n') > $(@D)/picture.log 2>&1
 	@echo "picture: $@"
 
@@ -68,7 +68,7 @@ $(TOP)/%/tfe.png: $(TOP)/%/tfe.def
 # its cells and the fill buffer's four macros, supplies and fill cells left
 # out so that the cells show.
 .PHONY: pictures
-pictures: $(PIPE)/final/tfe_pipe.def $(TOP)/final/tfe.def
+pictures: $(PIPE)/final/tfe_pipe.def $(TOP)/final/tfe.def $(PIPE)/abstract/tfe_pipe.lef
 	@mkdir -p build/pictures doc/images
 	QT_QPA_PLATFORM=offscreen $(VIEW) <(printf 'source flow/lib/picture.tcl\nsave_layout_picture {$(TOP_PICTURE_LEFS)} $(TOP)/final/tfe.def doc/images/tfe.png 480\n') > build/pictures/tfe.log 2>&1
 	QT_QPA_PLATFORM=offscreen $(VIEW) <(printf 'source flow/lib/picture.tcl\nsave_layout_picture {$(TOP_PICTURE_LEFS)} $(TOP)/final/tfe.def doc/images/tfe_strip.png 1600 strip {Nets/Power Nets/Ground {Instances/Physical/*}}\n') > build/pictures/tfe_strip.log 2>&1
@@ -76,7 +76,7 @@ pictures: $(PIPE)/final/tfe_pipe.def $(TOP)/final/tfe.def
 	@ls -l doc/images
 
 # Hold the placed design to the floorplan and scan targets
-check-floorplan: $(PIPE)/place/tfe_pipe.def $(TOP)/place/tfe.def
+check-floorplan: $(PIPE)/place/tfe_pipe.def $(TOP)/place/tfe.def $(PIPE)/abstract/tfe_pipe.lef
 	$(PNR) <(printf 'set level tfe_pipe\nset def $(PIPE)/place/tfe_pipe.def\nsource scripts/check_floorplan.tcl\n')
 	$(PNR) <(printf 'set level tfe\nset def $(TOP)/place/tfe.def\nset pipe_lef $(PIPE)/abstract/tfe_pipe.lef\nsource scripts/check_floorplan.tcl\n')
 

@@ -74,7 +74,7 @@ $(PIPE_HANDOFF_NETLIST) &: $(HANDOFF_WORK)/tfe_pipe/netlist.stamp
 TOP_HANDOFF_NETLIST := $(TOP_HANDOFF)/tfe.v $(TOP_HANDOFF)/tfe_pg.v \
   $(foreach mode,$(HANDOFF_MODES),$(TOP_HANDOFF)/tfe_$(mode).sdc)
 
-$(HANDOFF_WORK)/tfe/netlist.stamp: $(TOP)/final/tfe.odb FORCE
+$(HANDOFF_WORK)/tfe/netlist.stamp: $(TOP)/final/tfe.odb $(PIPE)/abstract/tfe_pipe_slow.lib $(PIPE)/abstract/tfe_pipe_fast.lib FORCE
 	$(call write_stamp,$(TOP)/final/tfe.odb $(TOP_TREE_INPUTS) flow/handoff/views.tcl,$(HANDOFF_MODES))
 
 $(TOP_HANDOFF_NETLIST) &: $(HANDOFF_WORK)/tfe/netlist.stamp

@@ -45,7 +45,7 @@ $(TOP)/floorplan/tfe.odb $(TOP)/floorplan/tfe.def &: $(TOP)/floorplan/stamp
 	$(call top_drop,$(TOP)/floorplan)
 
 # Top placement of the strip's cells, with the drop checked again
-$(TOP)/place/stamp: $(TOP)/floorplan/tfe.odb FORCE
+$(TOP)/place/stamp: $(TOP)/floorplan/tfe.odb $(PIPE)/abstract/tfe_pipe.lef $(PIPE)/abstract/tfe_pipe_slow.lib FORCE
 	$(call write_stamp,$(TOP)/floorplan/tfe.odb $(TOP_SDC_FUNC) $(TOP_SDC_MBIST) $(PIPE)/abstract/tfe_pipe_slow.lib $(TOP)/power/pipe_power.txt flow/tfe/setup.tcl flow/tfe/place.tcl $(FLOW_LIB) $(TOP_DROP_INPUTS),$(LAYOUT_MODES) drop $(TOP_DROP_BUDGET))
 
 $(TOP)/place/tfe.odb $(TOP)/place/tfe.def &: $(TOP)/place/stamp
@@ -107,9 +107,13 @@ $(eval $(call top_stage,route,global_route,route))
 
 # Sign-off's parasitics of the evened layout, on which the ECO judges the
 # strip's clock tree and the outputs' hold
+# The run reads every file that the top's sign-off configuration names for
+# the partition: its abstract, its layout and its timing view of each corner.
 TOP_EVEN_SIGNOFF := $(TOP)/even/signoff
-$(TOP)/even/parasitics.stamp: $(TOP)/even/tfe.def FORCE
-	$(call write_stamp,$(TOP)/even/tfe.def signoff/tfe.toml signoff/tfe.limits.toml $(PIPE)/abstract/tfe_pipe.lef,parasitics)
+TOP_SIGNOFF_PIPE_VIEWS := $(PIPE)/abstract/tfe_pipe.lef $(PIPE)/final/tfe_pipe.gds \
+  $(PIPE)/abstract/tfe_pipe_slow.lib $(PIPE)/abstract/tfe_pipe_typ.lib $(PIPE)/abstract/tfe_pipe_fast.lib
+$(TOP)/even/parasitics.stamp: $(TOP)/even/tfe.def $(TOP_SIGNOFF_PIPE_VIEWS) FORCE
+	$(call write_stamp,$(TOP)/even/tfe.def signoff/tfe.toml signoff/tfe.limits.toml $(TOP_SIGNOFF_PIPE_VIEWS),parasitics)
 
 $(TOP_EVEN_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(TOP_EVEN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef &: $(TOP)/even/parasitics.stamp
 	@echo "layout: sign-off's parasitics of $(TOP)/even/tfe.def"
@@ -127,7 +131,7 @@ $(TOP)/eco/tfe.odb $(TOP)/eco/tfe.def &: $(TOP)/eco/stamp
 	@grep -h '^tree:\|^eco:\|^skew:' $(TOP)/eco/tfe.log || true
 
 # The routed tree is evened with the slow corner alone, ahead of the ECO
-$(TOP)/even/stamp: $(TOP)/route/tfe.odb $(PIPE)/abstract/tfe_pipe_slow.lib FORCE
+$(TOP)/even/stamp: $(TOP)/route/tfe.odb $(PIPE)/abstract/tfe_pipe_slow.lib $(PIPE)/abstract/tfe_pipe_fast.lib FORCE
 	$(call write_stamp,$(TOP)/route/tfe.odb $(TOP_TREE_INPUTS) flow/tfe/even.tcl,$(TOP_ALL_MODES))
 
 $(TOP)/even/tfe.odb $(TOP)/even/tfe.def &: $(TOP)/even/stamp
@@ -148,7 +152,7 @@ TOP_GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdce
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds)) \
   $(PIPE)/final/tfe_pipe.gds
 
-$(TOP)/final/tfe.gds: $(TOP)/final/tfe.def $(PIPE)/final/tfe_pipe.gds
+$(TOP)/final/tfe.gds: $(TOP)/final/tfe.def $(PIPE)/final/tfe_pipe.gds $(PIPE)/abstract/tfe_pipe.lef
 	@echo "layout: $@"
 	strm2gds --lefdef-no-implicit-lef --lefdef-lefs=$(subst $(space),$(comma),$(TOP_GDS_LEFS)) \
 	  --lefdef-macro-resolution-mode=2 --lefdef-lef-layouts=$(subst $(space),$(comma),$(TOP_GDS_CELLS)) \
