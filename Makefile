@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "make bench | model | synth | place | final-pipe | final-top | check-floorplan | netlist-checks | equivalence | coverage | utilization | macro-drc | handoff | handoff-views | flat-timing | layout-gate | pictures | ci | signoff"
+	@echo "make bench | model | synth | place | final-pipe | final-top | check-floorplan | netlist-checks | equivalence | coverage | utilization | macro-drc | view-deps | handoff | handoff-views | flat-timing | layout-gate | pictures | ci | signoff"
 
 # Integration checks, as CI runs them
 .PHONY: ci

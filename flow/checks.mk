@@ -212,3 +212,52 @@ macro-drc-test: $(TOP)/final/tfe.gds
 	  { cat build/tests/macro_drc.log; echo "macro-drc-test: the check failed for another reason"; exit 1; }
 	@grep '^macro-drc:' build/tests/macro_drc.log
 	@echo "macro-drc-test: the abutted macros fail: $$(grep -m1 '^FAIL' build/tests/macro_drc.log)"
+
+# Every rule that reads a partition view depends on it
+# A dry run of each target below, on a copy of the tracked files with no
+# build folder, lists the rules that read one of the partition's views; each
+# such rule, asked for alone, must build those views first. These are the
+# README's targets and the three of make help that it leaves out, each with
+# its variable settings after commas. signoff runs make in its recipe, which a dry run would
+# execute, so its prerequisites are dry run against what its recipe reads.
+# drop-estimate-test is left out: its recipe runs the top's floorplan rule
+# in folders of its own, and that rule is checked through final-top. ci is
+# left out too: it runs the targets below. So are view-deps and its test,
+# which read the make files alone and whose expected lines name the views.
+VIEW_DEPS := $(PYTHON) scripts/view_deps.py --config signoff/tfe.toml
+VIEW_DEPS_TARGETS := bench bench-variants model synth place final-pipe final-top check-floorplan check-floorplan-test \
+  macro-drc macro-drc-test netlist-checks equivalence equivalence-pipe equivalence-top equivalence-test coverage coverage-test utilization utilization-test \
+  handoff handoff-views flat-timing flat-timing-test power-checks,LEVEL=tfe_pipe power-checks,LEVEL=tfe power-checks-test \
+  power-breakdown power-breakdown-test worst-paths pictures buffer-crossings layout-gate layout-gate-test
+VIEW_DEPS_ARGS := $(foreach target,$(VIEW_DEPS_TARGETS),--target $(target)) --whole-recipe signoff
+
+.PHONY: view-deps view-deps-test
+view-deps:
+	@$(VIEW_DEPS) --tree build/tests/view_deps/tree $(VIEW_DEPS_ARGS)
+
+# See the check fail when one rule loses a view that it reads, one for each
+# way of reading: a sign-off run (the top's parasitics without the typical
+# view), a router session (the top's clock tree without the fast view), a
+# file named in the recipe (the top's power checks without the partition's
+# abstract) and a recipe that runs make (signoff with the partition's layout alone).
+# Each case is its name, the text planted (file|old|new) and the line that the
+# check must print, apart at @.
+VIEW_DEPS_FAULTS := \
+  parasitics@'flow/top.mk|$$(TOP)/even/tfe.def $$(TOP_SIGNOFF_PIPE_VIEWS) FORCE|$$(TOP)/even/tfe.def FORCE'@'build/tfe/even/signoff/parasitics/slow_1p08V_125C.spef (flow/top.mk:[0-9]*) reads build/tfe_pipe/abstract/tfe_pipe_typ.lib but does not depend on it' \
+  session@'flow/top.mk|$$(TOP)/$$(1)/stamp: $$(TOP)/$$(2)/tfe.odb $$(PIPE)/abstract/tfe_pipe_slow.lib $$(PIPE)/abstract/tfe_pipe_fast.lib FORCE|$$(TOP)/$$(1)/stamp: $$(TOP)/$$(2)/tfe.odb $$(PIPE)/abstract/tfe_pipe_slow.lib FORCE'@'build/tfe/clock/tfe.odb (flow/top.mk:[0-9]*) reads build/tfe_pipe/abstract/tfe_pipe_fast.lib but does not depend on it' \
+  named@'flow/checks.mk|power-checks: $$(MACRO_LEFS_$$(LEVEL))|power-checks:'@'power-checks (flow/checks.mk:[0-9]*) reads build/tfe_pipe/abstract/tfe_pipe.lef but does not depend on it' \
+  recipe@'Makefile|signoff: final-pipe abstract-pipe final-top|signoff: final-pipe'@'signoff reads build/tfe_pipe/abstract/tfe_pipe_typ.lib but its prerequisites'
+view-deps-test:
+	@mkdir -p build/tests/view_deps
+	@$(VIEW_DEPS) --tree build/tests/view_deps/tree $(VIEW_DEPS_ARGS) > build/tests/view_deps/untouched.log 2>&1 || \
+	  { tail -n 5 build/tests/view_deps/untouched.log; echo "view-deps-test: the untouched tree already fails"; exit 1; }
+	@for case in $(VIEW_DEPS_FAULTS); do \
+	  fault=$${case%%@*}; rest=$${case#*@}; planted=$${rest%%@*}; expected=$${rest#*@}; \
+	  log=build/tests/view_deps/$$fault.log; \
+	  if $(VIEW_DEPS) --tree build/tests/view_deps/$$fault --plant "$$planted" $(VIEW_DEPS_ARGS) > $$log 2>&1; then \
+	    echo "view-deps-test: $$fault passed the check"; exit 1; fi; \
+	  grep -q "^FAIL view-deps: $$expected" $$log || \
+	    { tail -n 5 $$log; echo "view-deps-test: $$fault failed for another reason"; exit 1; }; \
+	  echo "view-deps-test: $$fault fails: $$(grep -m1 "^FAIL view-deps: $$expected" $$log)"; \
+	done
+	@echo "view-deps-test: every case failed as expected"

@@ -65,6 +65,9 @@ start mutants signoff_partial build/ci/mutants signoff/tfe.toml --only mutants
 start signoff-pipe signoff_partial build/ci/signoff-pipe signoff/tfe_pipe.toml --only lock,design,bench
 start coverage make coverage
 start signoff-top signoff_partial build/ci/signoff-top signoff/tfe.toml --only lock,design,bench
+# Every rule that reads a partition view builds it first, on a copy with no build folder
+step view-deps make view-deps
+start view-deps-faults make view-deps-test
 step bench-variants make bench-variants
 step synth make synth
 step place make place
@@ -88,6 +91,7 @@ step handoff make handoff-views
 step flat-timing make flat-timing
 step flat-timing-faults make flat-timing-test
 step utilization-faults make utilization-test
+finish view-deps-faults
 finish macro-drc
 step macro-drc-faults make macro-drc-test
 finish coverage

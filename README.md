@@ -132,7 +132,9 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the testbench's variant builds, the sign-off command's lock, design
+It runs a dry run of every make target below on a copy with no build folder,
+which holds each rule that reads the partition's views to building them
+first, with four planted faults; the testbench's variant builds, the sign-off command's lock, design
 and testbench checks at both levels, its mutation check, synthesis, the layout flow at full size at both
 levels as far as it goes, the early sign-off of each level on the DEF that
 it placed, the floorplan check and its planted faults, the stop of the top's
@@ -180,6 +182,7 @@ Other targets:
 | `make place`, `make final-pipe final-top` | Layout of both levels, to placement or to GDS, into `build/tfe_pipe/` and `build/tfe/` |
 | `make check-floorplan` | Holds the placed levels to the floorplan and scan targets, SRAM macros 3.2 um apart or more among them |
 | `make macro-drc`, `make macro-drc-test` | Runs the kit's main and maximal DRC decks on a window round the facing edges of every two SRAM macros less than 10 um apart, at both levels, which sign-off's `drc` does not judge (see Tools); moves one of the top's buffer macros against its neighbour, which must fail |
+| `make view-deps`, `make view-deps-test` | Dry runs the targets of this table, `make check-floorplan-test`, `make layout-gate` and `make layout-gate-test` on a copy of the tracked files with no build folder, and fails any rule that reads one of the partition's views (abstract, layout, timing view of a corner) without building it first when asked for alone; `make signoff` is held through its prerequisites, and `make drop-estimate-test` and `make ci` are left out, since their recipes run make or the targets above, as are these two, which read the make files alone. The test removes one such dependency in four ways, each of which must fail it |
 | `make drop-estimate-test` | Runs the top's floorplan with its drop budget, which must pass, and with a budget just under its drop estimate, which must stop it |
 | `make netlist-checks` | Scan shift, four-state reset and flat MBIST on the netlists |
 | `make equivalence`, `make equivalence-test` | Proves each level's last netlist equal to the RTL (`make equivalence-pipe` or `make equivalence-top` for one level); plants an inverter in each level's netlist that must be found |
