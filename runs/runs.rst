@@ -444,6 +444,26 @@ each run's record.
      - 0 (extra rules too); 0 between macros
      - strip 60.7%
      - Buffer macro rows apart
+   * - both
+     - fresh clone of ``ed5a7e8``, ``make final-pipe final-top``: stopped at
+       the top's parasitics, no typical view of the partition
+     -
+     -
+     -
+     -
+     -
+     -
+     - Partition views as prerequisites
+   * - both
+     - fresh clone of ``1ba9266``, ``make final-pipe final-top`` to GDS;
+       layouts byte for byte as signed off
+     - +0.313 (top, flow)
+     - 0
+     - +0.060 (top, flow)
+     -
+     - 0 router markers
+     -
+     - Partition views as prerequisites
 
 The partition's first three whole sign-off runs were made on the netlist with
 a 32-entry probe queue. The RTL has 40 entries since the record of the first
