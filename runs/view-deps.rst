@@ -147,5 +147,5 @@ No layout changed, so sign-off was not run again. Its figures stand as the
 record Buffer macro rows apart gives them.
 
 CI on a clean clone of ``1ba9266`` (``THREADS=4``, empty ``HOME``) passed
-28 steps and failed none, in 2,160 s, ``view-deps`` (17 s) and
-``view-deps-faults`` among them.
+28 steps and failed none; its last steps ended 2,160 s after it began.
+``view-deps`` (17 s) and ``view-deps-faults`` were among them.
